@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at 58% utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 7150

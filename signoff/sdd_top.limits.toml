@@ -71,6 +71,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# Outline around the four partitions and the bank columns, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 55900
+
 # Symbols a core cycle in the workload run
 [[goal]]
 figure = "bench_symbols_per_cycle"
