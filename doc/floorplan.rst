@@ -422,20 +422,30 @@ are at the slow corner unless marked, after routing and extraction, with the
 Core clock trunk
 ----------------
 
-``core_clk`` enters at x = 100.416 um on the north edge. A head buffer under
-the port drives a trunk of one node for each stripe, down the middle of the
-crossbar band (x = 119.96 um), from north to south. Each node drives the next
-node and the tap of its own stripe, and node 0 drives only its tap, so every
-tap stands behind the same number of cells. The nodes stand at the mean
-height of their stripe's registers, and the northmost below the keep-out.
-The trunk is ``BUFx16f`` and the taps ``BUFx12f``, both low-Vt, like the
-builder's own clock buffers, and the trunk nets are routed on M6 and M7.
-Each register of the core domain hangs on the tap of the stripe it stands in
-(1,733 registers: 361, 608, 425 and 339 from south to north), and the
-builder makes the tree below each tap and keeps the trunk.
+``core_clk`` enters at x = 100.416 um on the north edge. The trunk is a
+small tree of equal depth down the middle of the crossbar band (x = 119.96
+um). A head buffer under the port drives a repeater on the spine, which
+drives a centre node halfway between the stripes. The centre node drives a
+pair node for stripes 0 and 1 and one for stripes 2 and 3, and each pair
+node drives the taps of its two stripes. Every tap therefore stands behind
+the same four cells, and the wires from the centre node to the taps are all
+about 135 um long. The taps stand at the mean height of their registers,
+and the northmost below the keep-out. The trunk is ``BUFx16f`` and the taps
+``BUFx12f``, both low-Vt, like the builder's own clock buffers, and the
+trunk nets are routed on M6 and M7. Each register of the core domain hangs
+on the tap of the stripe it stands in (1,733 registers: 361, 597, 428 and
+347 from south to north), except that the 576 registers in front of a
+bank's inputs always hang on the tap of the bank's own lane. The builder
+makes the tree below each tap and keeps the trunk.
 
-The southmost node is reached about 130 ps after the northmost one, and
-the builder evens that out by delaying the northern taps' trees.
+Before routing, the stages measure as follows at SS (FF): the head's output
+30.3 ps (16.7 ps), the repeater 72.3 ps (46.2 ps), the centre node 121.2 ps
+(78.1 ps), the pair nodes 187.3 and 192.5 ps (127.3 and 132.7 ps). An
+earlier trunk chained one node a stripe from north to south, so that stripe
+0's tap stood behind five trunk cells and stripe 3's behind two. The builder
+then delayed the northern stripes' trees to match the southern ones, and the
+core insertion reached 345.5 ps against 350 ps, which left no room to delay
+lane 0's registers for the bank offset.
 
 Bank clocks
 -----------
@@ -444,20 +454,25 @@ Each bank has a write and a read clock gate, and each gate drives one macro
 clock pin of 25 fF. An ``ICGx1`` gave that pin a slew of almost 400 ps, so
 the 32 bank gates are sized to ``ICGx8DC``. The gates are taken off
 ``core_clk`` before the builder runs, which would otherwise balance the macro
-pins with the registers. Once the tree stands, one bank clock buffer for each
-lane stands among its eight gates and hangs on the trunk node that leaves the
-macro pins earliest by about ``BANK_OFFSET`` (90 ps) against the registers
-that drive their inputs, taking the branch through the buffer and a gate at
-about 105 ps. Where a lane's banks still lead by too little, its stripe's tap
-is delayed, which moves the input registers later, as long as the stripe's
-latest register stays within 345 ps before routing. The other stripes' taps
-are then delayed towards the latest one, until ``core_clk`` is within 40 ps.
-Pad buffers ahead of single gates trim what leads too much.
+pins with the registers. Once the tree stands, each lane gets a bank clock
+buffer for its four gates in each column, which stands among those gates and
+hangs on the centre node. The banks thus branch off one stage ahead of the
+pair nodes, and that stage, the taps and the leaf trees give most of the
+offset. Where a lane's banks still lead by less than ``BANK_OFFSET`` (95 ps)
+less 5 ps, its stripe's tap is delayed by a ``BUFx4`` stage of about 25 ps,
+or a ``BUFx12f`` stage of about 17 ps where the full stage would take the
+stripe's latest register past 345 ps before routing. The other stripes'
+taps are then delayed towards the latest one, until ``core_clk`` is within
+40 ps. A pad buffer ahead of a gate trims a bank that leads by 100 ps or
+more, and is taken out again where it would take the lead further from the
+offset, since one pad is about 20 ps.
 
-The trunk reaches the south stripe too late for lane 0. Its banks can only
-hang on node 1, about 100 um to the north, and the stripe's registers can
-only wait 50 ps before the insertion limit binds, so lane 0's banks lead by
-72 to 76 ps where the other lanes' lead by 79 to 103 ps.
+The insertion limit binds the register side. The trunk down to the centre
+node is common to both sides and takes about 120 ps at SS, the pair node,
+the tap and the leaf tree about 190 ps more, and the bank side about 100
+ps. At the fast corner the lead shrinks to about 0.6 times that at the slow
+corner, because the long wires to the outer lanes' banks do not speed up
+with the cells, and the derates take a further 26 ps off it.
 
 Lane clocks
 -----------
@@ -476,46 +491,63 @@ Results
 -------
 
 The figures below are those of ``make check-clocks-sdd_top`` on the routed
-top, measured midway between the early and the late arrival. The bank lead
-at the fast corner is the input registers' early arrival less the macro
-pin's late one.
+top, measured midway between the early and the late arrival, with the
+results of the earlier chained trunk (run record *Top clock trees, routing
+and GDS*) beside them. The bank lead at the fast corner is the input
+registers' early arrival less the macro pin's late one. The own checks in
+*Sign-off scripts* measure the same targets on the whole design, flat, and
+come out a few picoseconds apart.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Result
+     - Chained trunk
+     - Trunk of equal depth
    * - ``core_clk`` insertion
      - 350 ps
      - 323.9 ps
+     - 319.8 ps
    * - ``core_clk`` skew, SS and FF
      - 80 ps
      - 36.5 and 32.3 ps
-   * - bank lead at SS, lanes 1 to 3
+     - 8.3 and 8.0 ps
+   * - bank lead at SS, lanes 0 and 3
+     - 80 to 100 ps
+     - 71.9 to 76.2 ps (lane 0)
+     - 79.5 to 85.1 ps
+   * - bank lead at SS, lanes 1 and 2
      - 80 to 100 ps
      - 78.9 to 102.7 ps
-   * - bank lead at SS, lane 0
-     - 80 to 100 ps
-     - 71.9 to 76.2 ps
+     - 90.0 to 101.1 ps
    * - bank lead at FF after derates
      - at least 30 ps
-     - 23.7 ps (lane 0), 35.8 ps or more elsewhere
+     - 23.7 ps (lane 0)
+     - 28.7 ps (lane 3), 39.4 ps or more in lanes 1 and 2
    * - spread of a macro's input registers at FF
      - 15 ps
-     - 26.4 ps at ``u_bank1`` ``rclk``, 7.1 ps or less elsewhere
+     - 26.4 ps at ``u_bank1`` ``rclk``
+     - 6.6 ps or less
    * - lane clock insertion, port to every register
      - 595 ps
      - 387.0 to 404.8 ps
+     - 386.9 to 404.7 ps
    * - lane clock skew
      - 100 ps
      - 12.5 to 29.6 ps
+     - 12.2 to 29.9 ps
    * - hold buffers
      - under 10% of the cell area
      - 5.75%
+     - 5.6%
 
-Lane 0's bank lead and the spread at ``u_bank1`` miss their targets, and one
-macro pin leads by 2.7 ps more than 100 ps.
+The outer lanes' banks still lead by less than 30 ps at the fast corner, and
+one pin of each of the outer and the inner lanes falls 0.5 ps and 1.1 ps
+outside the band at SS. The spread at ``u_bank1`` came from one of its read
+address registers, which stood north of the stripe boundary and hung on
+stripe 1's tap, 25 ps earlier than its neighbours. It is gone now that every
+input register of a bank hangs on its lane's tap.
 
 Checks in the flow
 ==================

@@ -871,12 +871,12 @@ Clock trees
      - 595 ps from the west port through the partition to every register
      - 100 ps (9.3% of the period)
 
-``core_clk`` runs as a trunk from the north port down the spine with a tap for
-each stripe. Each lane clock runs from its west port through the channel north
-of its partition to the partition's clock pin and to its lane interface. The
-top balances its own lane-domain registers against the partition's clock pin
-plus the partition's internal insertion, so the 595 ps and the 100 ps hold for
-the lane domain as a whole.
+``core_clk`` runs as a trunk of equal depth from the north port down the spine,
+with a tap for each stripe. Each lane clock runs from its west port through the
+channel north of its partition to the partition's clock pin and to its lane
+interface. The top balances its own lane-domain registers against the
+partition's clock pin plus the partition's internal insertion, so the 595 ps and
+the 100 ps hold for the lane domain as a whole.
 
 The 595 ps of a lane clock are split between the levels. The partition's own
 tree may take 300 ps to its latest plain register and 420 ps to any register,

@@ -8,26 +8,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set offset $::env(BANK_OFFSET)
 
-# Clock nets of core_clk and the buffers that drive them, with their places
-set tree_nets {}
-set net [[$block findBTerm core_clk] getNet]
-set pending [list $net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![[$inst getMaster] isCore]} {
-      continue
-    }
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      lappend tree_nets [list $output [$inst findITerm Y]]
-      lappend pending $output
-    }
-  }
-}
-
 # Bank clock gates, off the tree since clock_trunk.tcl
 set gates {}
 foreach inst [$block getInsts] {
@@ -41,69 +21,51 @@ if {[llength $gates] != 32} {
 
 # Bank clocks
 # The macro pins must lead the registers that drive their inputs by the
-# offset. One bank clock buffer for each lane's four banks stands among
-# their gates and hangs on the core clock net within 120 um whose arrival
-# suits them best, taking the branch through the buffer and a gate at about
-# 105 ps.
-set branch_delay 105.0
+# offset. The bank clock buffers hang on the trunk's centre node, one stage
+# ahead of the pair nodes that the registers' taps hang on, and that stage
+# and the taps give most of the offset. Each lane has a buffer for its
+# banks in each column, among their four gates, so that the centre node
+# drives the long wires to the outer lanes on M6 and M7 and each buffer
+# only a short star. A tap is delayed where a lane's banks lead by too
+# little, within the insertion aim, and a gate is padded where its bank
+# leads by too much.
+set centre [$block findInst core_clk_centre]
+set centre_net [[$centre findITerm Y] getNet]
+lassign [$centre getLocation] centre_x centre_y
 set plans {}
 foreach lane {0 1 2 3} {
-  set lane_gates {}
-  set xs {}
-  set ys {}
-  foreach gate $gates {
-    regexp {^u_bank(\d+)\.} [$gate getName] -> bank
-    if {$bank / 4 == $lane} {
-      lappend lane_gates $gate
+  foreach side {west east} {
+    set side_gates {}
+    set xs {}
+    set ys {}
+    foreach gate $gates {
+      regexp {^u_bank(\d+)\.} [$gate getName] -> bank
       lassign [$gate getLocation] x y
-      lappend xs $x
-      lappend ys $y
+      if {$bank / 4 == $lane && ($x < $centre_x) == ($side == "west")} {
+        lappend side_gates $gate
+        lappend xs $x
+        lappend ys $y
+        set macro_pin [bank_macro_pin $gate]
+        lappend plans [list $gate $macro_pin [bank_input_registers $macro_pin]]
+      }
     }
-  }
-  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {[llength $side_gates] != 4} {
+      utl::error FLW 996 "expected 4 bank clock gates of lane $lane on the $side side, found [llength $side_gates]"
+    }
 
-  set target 1e9
-  foreach gate $lane_gates {
-    set macro_pin [bank_macro_pin $gate]
-    set registers [bank_input_registers $macro_pin]
-    set target [expr {min($target, [mean_arrival $registers slow] - $offset - $branch_delay)}]
-    lappend plans [list $gate $macro_pin $registers]
-  }
-
-  # The net closest to the target is taken, and one that is late counts
-  # twice, since tap delays cost skew and pad buffers only area
-  set best ""
-  set best_cost 1e9
-  foreach entry $tree_nets {
-    lassign $entry net driver
-    lassign [[$driver getInst] getLocation] x y
-    if {abs($x - $centre_x) + abs($y - $centre_y) > [dbu 120.0]} {
-      continue
+    set name bank_clock_${lane}_$side
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / 4}] [expr {[tcl::mathop::+ {*}$ys] / 4}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $centre_net
+    set bank_net [odb::dbNet_create $block ${name}_output]
+    $bank_net setSigType CLOCK
+    [$buffer findITerm Y] connect $bank_net
+    foreach gate $side_gates {
+      [$gate findITerm CLK] connect $bank_net
     }
-    set arrival [pin_arrival [get_full_name [sta_pin $driver]] slow]
-    set cost [expr {$arrival > $target ? 2 * ($arrival - $target) : $target - $arrival}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_arrival $arrival
-    }
+    set_dont_touch [get_cells $name]
   }
-  if {$best == ""} {
-    utl::error FLW 985 "no core clock net within reach of the banks of lane $lane"
-  }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] bank_clock_$lane]
-  $buffer setLocation $centre_x $centre_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
-  set bank_net [odb::dbNet_create $block bank_clock_${lane}_output]
-  $bank_net setSigType CLOCK
-  [$buffer findITerm Y] connect $bank_net
-  foreach gate $lane_gates {
-    [$gate findITerm CLK] connect $bank_net
-  }
-  set_dont_touch [get_cells bank_clock_$lane]
-  utl::info FLW 989 [format "banks of lane %d on %s at %.1f ps, for %.1f" $lane [$best getName] $best_arrival $target]
 }
 global_connect
 estimate_parasitics -placement
@@ -150,7 +112,7 @@ proc stripe_arrivals {core_registers} {
 }
 
 set ::tap_delays [dict create 0 {0 0.0} 1 {0 0.0} 2 {0 0.0} 3 {0 0.0}]
-proc delay_tap {stripe} {
+proc delay_tap {stripe master} {
   set block [ord::get_db_block]
   set tap [$block findInst core_clk_tap_$stripe]
   lassign [$tap getLocation] x y
@@ -158,7 +120,7 @@ proc delay_tap {stripe} {
   set before [pin_arrival core_clk_tap_$stripe/A slow]
 
   set name core_clk_tap_delay_${stripe}_$stages
-  set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $stage setLocation [expr {$x - [dbu 2.0]}] $y
   $stage setPlacementStatus PLACED
   set delayed [odb::dbNet_create $block ${name}_output]
@@ -175,14 +137,24 @@ proc delay_tap {stripe} {
   dict set ::tap_delays $stripe [list [incr stages] [expr {$added + [pin_arrival core_clk_tap_$stripe/A slow] - $before}]]
 }
 
+# A full stage is a BUFx4 of about 25 ps, and where that would pass the aim
+# a short stage, a BUFx12f of about 12 ps, is tried
+set stages {BUFx4_ASAP7_75t_L 25.0 BUFx12f_ASAP7_75t_L 12.0}
 set stage_delay 25.0
 foreach lane {0 1 2 3} {
-  while {$offset - [bank_leads $plans $lane] >= 8.0} {
+  while {$offset - [bank_leads $plans $lane] >= 5.0} {
     lassign [dict get [stripe_arrivals $core_registers] $lane] low high late
-    if {$late + 1.05 * $stage_delay > $::env(CLOCK_INSERTION_AIM)} {
+    set chosen ""
+    foreach {master delay} $stages {
+      if {$late + 1.05 * $delay <= $::env(CLOCK_INSERTION_AIM)} {
+        set chosen $master
+        break
+      }
+    }
+    if {$chosen == ""} {
       break
     }
-    delay_tap $lane
+    delay_tap $lane $chosen
   }
 }
 
@@ -199,27 +171,55 @@ while 1 {
   if {$latest - $low <= $::env(CLOCK_SKEW_AIM) || $high + $stage_delay > $latest} {
     break
   }
-  delay_tap $earliest
+  delay_tap $earliest BUFx4_ASAP7_75t_L
 }
 dict for {stripe delay} $::tap_delays {
   utl::info FLW 993 [format "tap of stripe %d delayed by %.1f ps in %d stages" $stripe [lindex $delay 1] [lindex $delay 0]]
 }
 
-# Pad buffers ahead of each gate trim what the choice of net left over
+# Arrivals down the trunk, for the record
+foreach name {core_clk_head core_clk_spine core_clk_centre core_clk_pair_south core_clk_pair_north \
+  core_clk_tap_0 core_clk_tap_1 core_clk_tap_2 core_clk_tap_3 bank_clock_0_west bank_clock_0_east \
+  bank_clock_1_west bank_clock_1_east bank_clock_2_west bank_clock_2_east bank_clock_3_west bank_clock_3_east} {
+  utl::info FLW 995 [format "%s output at %.1f ps slow, %.1f ps fast" $name [pin_arrival $name/Y slow] [pin_arrival $name/Y fast]]
+}
+
+# Pad buffers ahead of each gate trim what the taps left over. A pad is
+# about 20 ps at SS, so one that takes the lead further from the offset than
+# it was is taken out again.
+proc remove_pad {name} {
+  set block [ord::get_db_block]
+  set pad [$block findInst $name]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  unset_dont_touch [get_cells $name]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] != $pad} {
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
 set pads 0
 foreach plan $plans {
   lassign $plan gate macro_pin registers
   set clock_pin [get_pins -of_objects [get_cells [$gate getName]] -filter "lib_pin_name == CLK"]
   lassign [$gate getLocation] x y
-  while 1 {
-    set early [expr {[mean_arrival $registers slow] - [pin_arrival $macro_pin slow]}]
-    if {$early - $offset < 5.0} {
-      break
-    }
+  set early [expr {[mean_arrival $registers slow] - [pin_arrival $macro_pin slow]}]
+  while {$early - $offset >= 5.0} {
     set pad [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $clock_pin \
       -location [list [um $x] [um $y]] -buffer_name bank_clock_pad -net_name bank_clock_padded]
     set_dont_touch $pad
     estimate_parasitics -placement
+    set padded [expr {[mean_arrival $registers slow] - [pin_arrival $macro_pin slow]}]
+    if {abs($padded - $offset) >= abs($early - $offset)} {
+      remove_pad [get_full_name $pad]
+      estimate_parasitics -placement
+      break
+    }
+    set early $padded
     incr pads
   }
   utl::info FLW 986 [format "%s early by %.1f ps against %d registers" $macro_pin $early [llength $registers]]

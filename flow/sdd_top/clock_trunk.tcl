@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] .. common clock_wires.tcl]
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -38,14 +39,35 @@ dict for {lane inst} $lanes {
   [$inst findITerm lane_clk] disconnect
 }
 
-# Registers by stripe
+# Registers by stripe, except that the registers in front of a bank's inputs
+# join the tap of the bank's own lane wherever they stand, so that every
+# macro sees its input registers on one tap
+set bank_registers [dict create]
+dict for {bank inst} [sram_banks] {
+  foreach clock {wclk rclk} {
+    foreach pin [bank_input_registers [$inst getName]/$clock] {
+      dict set bank_registers [lindex [split $pin /] 0] [expr {$bank / 4}]
+    }
+  }
+}
 set sinks [dict create 0 {} 1 {} 2 {} 3 {}]
+set moved 0
 foreach iterm [$core_net getITerms] {
   if {[$iterm isOutputSignal]} {
     continue
   }
-  dict lappend sinks [stripe_of [lindex [[$iterm getInst] getLocation] 1]] $iterm
+  set inst [$iterm getInst]
+  set stripe [stripe_of [lindex [$inst getLocation] 1]]
+  if {[dict exists $bank_registers [$inst getName]]} {
+    set lane [dict get $bank_registers [$inst getName]]
+    if {$lane != $stripe} {
+      incr moved
+    }
+    set stripe $lane
+  }
+  dict lappend sinks $stripe $iterm
 }
+utl::info FLW 994 "[dict size $bank_registers] bank input registers on their lane's tap, $moved of them outside its stripe"
 
 # Spine: the middle of the band between the bank columns
 set columns {}
@@ -55,11 +77,21 @@ dict for {bank inst} [sram_banks] {
 set columns [lsort -integer -unique $columns]
 set spine_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
 
+# Each tap stands at the mean height of its sinks, below the keep-out
+set ceiling [expr {$keepout_y - [dbu 4.0]}]
+set tap_y [dict create]
+foreach stripe {0 1 2 3} {
+  set ys [lmap iterm [dict get $sinks $stripe] { lindex [[$iterm getInst] getLocation] 1 }]
+  dict set tap_y $stripe [expr {min([tcl::mathop::+ {*}$ys] / [llength $ys], $ceiling)}]
+}
+
 # Trunk cells
-# A head buffer under the port, then a node for each stripe from north to
-# south, each node driving the next node and its stripe's tap. Node 0
-# drives only its tap, so every tap stands behind the same number of cells.
-# The trunk is low-Vt, like the builder's own clock buffers.
+# A head buffer under the port drives, through a repeater, a centre node
+# halfway down the spine, which drives a node for each pair of stripes, and each pair node drives its
+# two stripes' taps. Every tap stands behind the same four cells, and the
+# wires from the centre node to the taps are of about one length. The bank
+# clocks hang on the centre node (clock_offsets.tcl). The trunk is low-Vt,
+# like the builder's own clock buffers.
 set trunk_cell [$db findMaster BUFx16f_ASAP7_75t_L]
 set tap_cell [$db findMaster BUFx12f_ASAP7_75t_L]
 
@@ -78,24 +110,36 @@ proc trunk_buffer {name master x y input} {
 set port_box [[$block findBTerm core_clk] getBBox]
 set head_x [expr {[$port_box xMin] - [dbu 2.0]}]
 set head_y [expr {[$port_box yMin] - [dbu 4.0]}]
-set trunk [trunk_buffer core_clk_head $trunk_cell $head_x $head_y $core_net]
+set head [trunk_buffer core_clk_head $trunk_cell $head_x $head_y $core_net]
 
-set ceiling [expr {$keepout_y - [dbu 4.0]}]
-foreach stripe {3 2 1 0} {
-  set ys [lmap iterm [dict get $sinks $stripe] { lindex [[$iterm getInst] getLocation] 1 }]
-  set y [expr {min([tcl::mathop::+ {*}$ys] / [llength $ys], $ceiling)}]
-  set node [trunk_buffer core_clk_node_$stripe $trunk_cell $spine_x $y $trunk]
+set pair_y [dict create]
+dict set pair_y south [expr {([dict get $tap_y 0] + [dict get $tap_y 1]) / 2}]
+dict set pair_y north [expr {([dict get $tap_y 2] + [dict get $tap_y 3]) / 2}]
+set centre_y [expr {([dict get $pair_y south] + [dict get $pair_y north]) / 2}]
 
-  set tap [trunk_buffer core_clk_tap_$stripe $tap_cell [expr {$spine_x + [dbu 2.0]}] $y $node]
-  foreach iterm [dict get $sinks $stripe] {
-    $iterm connect $tap
+# The run from the head to the centre node is about 200 um, too long for one
+# wire, so a repeater on the spine halves it. It is shared by every tap.
+set spine_run [expr {abs($spine_x - $head_x) + $head_y - $centre_y}]
+set repeater_y [expr {$head_y - ($spine_run / 2 - abs($spine_x - $head_x))}]
+set spine [trunk_buffer core_clk_spine $trunk_cell $spine_x $repeater_y $head]
+set centre [trunk_buffer core_clk_centre $trunk_cell $spine_x $centre_y $spine]
+
+foreach {pair stripes} {south {0 1} north {2 3}} {
+  set node [trunk_buffer core_clk_pair_$pair $trunk_cell $spine_x [dict get $pair_y $pair] $centre]
+  foreach stripe $stripes {
+    set y [dict get $tap_y $stripe]
+    set tap [trunk_buffer core_clk_tap_$stripe $tap_cell [expr {$spine_x + [dbu 2.0]}] $y $node]
+    foreach iterm [dict get $sinks $stripe] {
+      $iterm connect $tap
+    }
+    utl::info FLW 983 [format "stripe %d: %d sinks on tap at y %.1f um, below the %s pair node" \
+      $stripe [llength [dict get $sinks $stripe]] [um $y] $pair]
   }
-  set trunk $node
-  utl::info FLW 983 [format "stripe %d: %d sinks on tap at y %.1f um" $stripe [llength [dict get $sinks $stripe]] [um $y]]
 }
 global_connect
-set_dont_touch [get_cells {core_clk_head core_clk_node_* core_clk_tap_*}]
+set_dont_touch [get_cells {core_clk_head core_clk_spine core_clk_centre core_clk_pair_* core_clk_tap_*}]
 
 # The trunk is routed on M6 and M7, the layers with the least resistance
 # below the grid.
-set_net_routing -layers M6-M7 [get_nets {core_clk_head_output core_clk_node_*_output}]
+set_net_routing -layers M6-M7 [get_nets {core_clk_head_output core_clk_spine_output core_clk_centre_output \
+  core_clk_pair_*_output}]

@@ -81,6 +81,6 @@ export PRE_CTS_TCL = $(flow_level)/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_level)/clock_offsets.tcl
-export BANK_OFFSET = 90
+export BANK_OFFSET = 95
 export CLOCK_INSERTION_AIM = 345
 export CLOCK_SKEW_AIM = 40
