@@ -10,7 +10,7 @@ LEVELS := sdd_lane sdd_top
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE all ci check-floorplan check-floorplan-faults check-floorplan-top \
+.PHONY: FORCE all views ci check-floorplan check-floorplan-faults check-floorplan-top \
   check-floorplan-top-case clean
 
 include tools/tools.mk
@@ -39,6 +39,12 @@ FAST_LIBS := $(foreach flavour,$(FLAVOURS), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(flavour)VT_FF_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)VT_FF_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)VT_FF_nldm_211120.lib.gz)
+TYPICAL_LIBS := $(foreach flavour,$(FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(flavour)VT_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)VT_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(flavour)VT_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)VT_TT_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)VT_TT_nldm_211120.lib.gz)
 FILL_CELLS := $(foreach flavour,$(FLAVOURS),FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \
   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(flavour)))
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -71,6 +77,24 @@ sdd_top_scan_hold := scan_en=0
 sdd_top_scan_outputs := scan_out
 sdd_top_early := $(BUILD)/sdd_top/synth/sdd_top.v
 
+# Hand-off views. The top is timed with the partition's own views at each
+# corner, its typical one being written by the top's rules, and with the
+# register files' typical model at every corner.
+VIEW_CORNERS := ss ff tt
+VIEW_MODES := func shift
+sdd_lane_view_libs_ss :=
+sdd_lane_view_libs_ff :=
+sdd_lane_view_libs_tt :=
+sdd_lane_view_blocks :=
+sdd_lane_typical_macros :=
+sdd_top_view_libs_ss := $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/sdd_lane/abstract/sdd_lane_slow.lib
+sdd_top_view_libs_ff := $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/sdd_lane/abstract/sdd_lane_fast.lib
+sdd_top_view_libs_tt := $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/sdd_top/partition_view/sdd_lane_typical.lib
+sdd_top_view_blocks := sdd_lane
+sdd_top_typical_macros := fakeregfile_128x64
+view_files = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef .v _estimates.txt $(VIEW_CORNERS:%=_%.spef) \
+  $(foreach mode,$(VIEW_MODES),_$(mode).sdc $(VIEW_CORNERS:%=_$(mode)_%.lib)))
+
 # Margins of the repairs on the routed design, in ps: those of the repairs
 # before routing, which the routed wires can eat into
 ECO_MARGINS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
@@ -94,7 +118,8 @@ flow_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 # Scripts and settings of the layout stages. The scripts of the later stages
 # are stamped where they are used, and the report scripts not at all.
 stage_scripts := flow/common/eco.tcl flow/common/final.tcl flow/common/views.tcl flow/common/image.tcl \
-  flow/common/small_png.py flow/common/stage_report.tcl flow/common/check_targets.tcl
+  flow/common/small_png.py flow/common/stage_report.tcl flow/common/check_targets.tcl \
+  flow/common/handoff_views.tcl flow/common/handoff_sdc.tcl flow/common/gds_cells.py
 layout_inputs = constraints/$(1).func.sdc $(filter-out $(stage_scripts),$(wildcard flow/common/* flow/$(1)/*)) tools/tools.mk
 
 # Flow stages $(2) in order, logged to $(3)
@@ -252,7 +277,50 @@ $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/inputs.sha
 
 $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_fast.lib: $(BUILD)/$(1)/abstract/$(1).lef
 
-views-$(1): $(BUILD)/$(1)/abstract/$(1).lef
+# Hand-off views: the GDS, the abstract, a timing view of each mode at each
+# corner, each in a session of its own, the netlist, parasitics for each
+# corner, and the constraints of each mode for the level above. Every view
+# must be written.
+$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).gds $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_view_libs_$$(corner))) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).*.sdc flow/common/handoff_views.tcl flow/common/handoff_sdc.tcl \
+	  flow/common/gds_cells.py,$$(TOOL_VERSIONS) $$($(1)_typical_macros) $$($(1)_view_blocks))
+
+$(BUILD)/$(1)/views/manifest.txt: $(BUILD)/$(1)/views/inputs.sha
+	rm -rf $$@ $(BUILD)/$(1)/views/$(1)* $(BUILD)/$(1)/views/work
+	mkdir -p $(BUILD)/$(1)/views/work
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).gds
+	klayout -b -r flow/common/gds_cells.py -rd gds=$(BUILD)/$(1)/views/$(1).gds -rd top=$(1) \
+	  -rd blocks="$$($(1)_view_blocks)" > $(BUILD)/$(1)/views/work/gds.log 2>&1 || { cat $(BUILD)/$(1)/views/work/gds.log; exit 1; }
+	for corner in $$(VIEW_CORNERS); do \
+	  case $$$$corner in \
+	    ss) libs="$$(SLOW_LIBS) $$($(1)_view_libs_ss)";; \
+	    ff) libs="$$(FAST_LIBS) $$($(1)_view_libs_ff)";; \
+	    tt) libs="$$(TYPICAL_LIBS) $$($(1)_view_libs_tt)";; \
+	  esac; \
+	  for mode in $$(VIEW_MODES); do \
+	    if [ $$$$corner$$$$mode = ssfunc ]; then abstract=1; else abstract=0; fi; \
+	    grep -v "^set_driving_cell" constraints/$(1).$$$$mode.sdc > $(BUILD)/$(1)/views/work/$(1)_$$$$mode.view.sdc || exit 1; \
+	    VIEW_LIBS="$$$$libs" VIEW_CORNER=$$$$corner VIEW_CORNER_NAME=$$$${corner^^} VIEW_MODE=$$$$mode \
+	    VIEW_ABSTRACT=$$$$abstract VIEW_NAME=$(1) VIEW_OUT=$(BUILD)/$(1)/views VIEW_WORK=$(BUILD)/$(1)/views/work \
+	    VIEW_ODB=$$(call flow_results,$(1))/6_final.odb VIEW_SPEF=$(BUILD)/$(1)/views/$(1)_ss.spef \
+	    VIEW_SDC=$(BUILD)/$(1)/views/work/$(1)_$$$$mode.view.sdc VIEW_NETLIST=$(BUILD)/$(1)/final/$(1).v \
+	    VIEW_TYPICAL_MACROS="$$($(1)_typical_macros)" PLATFORM_DIR=$$(PLATFORM_DIR) \
+	      $$(PNR_RUN) flow/common/handoff_views.tcl > $(BUILD)/$(1)/views/work/$$$${mode}_$$$$corner.log 2>&1 || \
+	      { tail -20 $(BUILD)/$(1)/views/work/$$$${mode}_$$$$corner.log; exit 1; }; \
+	  done; \
+	  test $$$$corner = ss || cp $(BUILD)/$(1)/views/$(1)_ss.spef $(BUILD)/$(1)/views/$(1)_$$$$corner.spef; \
+	done
+	for mode in $$(VIEW_MODES); do \
+	  tclsh flow/common/handoff_sdc.tcl constraints/$(1).$$$$mode.sdc $(BUILD)/$(1)/views/work/$(1)_$$$${mode}_ss.arrivals \
+	    $(BUILD)/$(1)/views/work/$(1)_$$$${mode}_ff.arrivals $(BUILD)/$(1)/views/$(1)_$$$$mode.sdc $(1) $$$$mode || exit 1; \
+	done
+	status=0; for view in $$(call view_files,$(1)); do \
+	  test -s $$$$view || { echo "$$$$view was not written"; status=1; }; \
+	done; exit $$$$status
+	cd $(BUILD)/$(1)/views && ls -l $(1)* | awk '{ print $$$$5, $$$$9 }' > manifest.txt
+	@cat $$@
+
+views-$(1): $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/views/manifest.txt
 
 # A picture of the layout for the documents
 doc/images/$(1).png: $(BUILD)/$(1)/final/$(1).gds flow/common/image.tcl flow/common/small_png.py
@@ -272,6 +340,8 @@ signoff-$(1): $(BUILD)/$(1)/final/$(1).gds
   image-$(1) signoff-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+views: $(LEVELS:%=views-%)
 
 # Floorplan and scan targets of the placed partition, and faults planted in it that must be caught
 check-floorplan: $(BUILD)/sdd_lane/place/sdd_lane.def
