@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import hashlib
 import json
 import os
 import re
@@ -211,6 +212,20 @@ def kind_of(master):
     if kind.startswith("BLOCK") or kind.startswith("PAD") or kind.startswith("RING") or kind.startswith("COVER"):
         return "block"
     return "logic"
+
+
+def layout_source(entries, run=None):
+    """The run, if named, and the final DEF of each level with the start of its SHA-256, for a generated table."""
+    layouts = []
+    for entry in entries:
+        path = need(entry["def"])[0]
+        digest = hashlib.sha256(path.read_bytes()).hexdigest()[:12]
+        layouts.append(f"``{entry['def']}`` (SHA-256 {digest})")
+    text = " and ".join(layouts)
+    if not run:
+        return f"the layouts {text}"
+    runs = "runs" if " and " in run or "," in run else "run"
+    return f"{runs} {run}, whose layouts are {text}"
 
 
 def read_table(path):

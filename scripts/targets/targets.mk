@@ -19,6 +19,9 @@ target-utilization: $(lane_final)
 target-slvt: $(lane_final) $(top_final)
 	python3 scripts/targets/slvt_share.py sdd_lane sdd_top
 
+# RUN names the run that built the layouts in the generated tables
+table_run = $(if $(RUN),--run "$(RUN)")
+
 target-hold: $(lane_final) $(top_final)
 	python3 scripts/targets/hold_buffers.py sdd_lane sdd_top
 
@@ -29,7 +32,7 @@ target-skew: $(level_views)
 	python3 scripts/targets/clock_skew.py sdd_top
 
 target-offsets: $(level_views)
-	python3 scripts/targets/clock_offsets.py sdd_top --table doc/offsets.rst
+	python3 scripts/targets/clock_offsets.py sdd_top --table doc/offsets.rst $(table_run)
 
 # Reads both levels' sign-off reports, so both sign-off runs come first
 target-ir:
