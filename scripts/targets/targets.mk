@@ -23,7 +23,7 @@ target-slvt: $(lane_final) $(top_final)
 table_run = $(if $(RUN),--run "$(RUN)")
 
 target-hold: $(lane_final) $(top_final)
-	python3 scripts/targets/hold_buffers.py sdd_lane sdd_top
+	python3 scripts/targets/hold_buffers.py sdd_lane sdd_top --table doc/hold_buffers.rst $(table_run)
 
 target-insertion: $(level_views)
 	python3 scripts/targets/clock_insertion.py sdd_top
