@@ -51,6 +51,14 @@ proc exception {command args} {
 
 proc drop {args} {}
 
+# Derates are kept where they apply to the whole design, and dropped where
+# they name the level's own cells
+proc derate {args} {
+  if {![llength [lsearch -all -inline -regexp $args {^\[}]]} {
+    keep set_timing_derate {*}$args
+  }
+}
+
 # A budget from the registers' mean clock arrival is moved to the clock port,
 # with the mean arrival at SS for -max and at FF for -min. An input's data
 # comes that much later after the clock port's edge, and an output's data is
@@ -106,9 +114,8 @@ foreach command {get_ports get_clocks get_pins get_cells get_lib_cells all_clock
 foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
   reader alias $command exception $command
 }
-foreach command {set_timing_derate set_clock_groups} {
-  reader alias $command drop
-}
+reader alias set_clock_groups drop
+reader alias set_timing_derate derate
 foreach command {set_input_delay set_output_delay} {
   reader alias $command budget $command
 }
