@@ -248,6 +248,96 @@ def make_o2(folder):
     cases.write(folder, ["errors of 40 to 63 added at block positions 0 to 3 and 120 to 127 of every engine"])
 
 
+# Set duobinary: a 1 + D channel
+#
+# With the ISI terms equal to the levels, long error events stay ambiguous, so
+# the survivors into a state often differ in the oldest column that the
+# register exchange compares, and the compare there picks the reliability of
+# the winner's own row. Random sets with small ISI have merged by then. Each
+# block is drawn until a planted fault in that compare changes one of its LLRs:
+# state 3's winner read with its MSB at 0, for the LSB of the oldest column.
+
+DUOBINARY_LEVEL = (-36, -12, 12, 36)
+DUOBINARY_FAULT = (3, model.WINDOW - 1, 1, 0b01)
+
+
+def planted_exchange(state, column, bit, keep):
+    """The model's register exchange, except that state's compare for one column and bit reads the
+    reliability of row winner & keep."""
+    correct = model.exchange_step
+
+    def exchange(symbols, reliabilities, decisions, window):
+        new_symbols, new_reliabilities = correct(symbols, reliabilities, decisions, window)
+        winner, competitors, differences = decisions[state]
+        survivor = symbols[winner][column - 1]
+        rival = symbols[competitors[bit]][column - 1]
+        kept = reliabilities[winner][column - 1][bit]
+        read = reliabilities[winner & keep][column - 1][bit]
+        if model.gray_bit(survivor, bit) != model.gray_bit(rival, bit) and differences[bit] < read:
+            kept = differences[bit]
+        new_reliabilities[state][column][bit] = kept
+        return new_symbols, new_reliabilities
+
+    return exchange
+
+
+def run_planted(block, level, isi, exchange):
+    original = model.exchange_step
+    model.exchange_step = exchange
+    try:
+        return model.run_engine(block, level, isi)
+    finally:
+        model.exchange_step = original
+
+
+def fault_shows(block, level, isi, fault):
+    return model.run_engine(block, level, isi) != run_planted(block, level, isi, planted_exchange(*fault))
+
+
+def make_duobinary(folder):
+    cases = FrameSet("duobinary", 1006, DUOBINARY_LEVEL, DUOBINARY_LEVEL, 12, 0)
+    source = cases.source
+    draws = 0
+    for _ in range(2):
+        sent_lanes = []
+        received_lanes = []
+        for _ in range(model.LANES):
+            previous = source.bits(2)
+            sent = []
+            received = []
+            for engine in range(model.ENGINES):
+                # Symbols shared with the previous engine's block stay as drawn.
+                start = model.POSITIONS * engine + (model.BLOCK_SYMBOLS - model.POSITIONS if engine else 0)
+                end = model.POSITIONS * engine + model.BLOCK_SYMBOLS
+                while True:
+                    draws += 1
+                    symbols = sent[:start] + [source.bits(2) for _ in range(end - start)]
+                    noise = [source.noise(cases.sigma_quarters) for _ in range(end - start)]
+                    before = symbols[start - 1] if start else previous
+                    values = channel(symbols[start:], before, cases.level, cases.isi, noise)
+                    block = (received[:start] + values)[model.POSITIONS * engine:]
+                    if fault_shows(block, cases.level, cases.isi, DUOBINARY_FAULT):
+                        break
+                sent = symbols
+                received = received[:start] + values
+            sent_lanes.append(sent)
+            received_lanes.append(received)
+        cases.sent.append(sent_lanes)
+        cases.received.append(received_lanes)
+    cases.decode()
+
+    for frame in cases.received:
+        for stream in frame:
+            assert len(stream) == STREAM_SYMBOLS
+            for block in model.frame_blocks(stream):
+                assert fault_shows(block, cases.level, cases.isi, DUOBINARY_FAULT)
+    cases.write(folder, [
+        "every block changes under a planted fault: state %d's winner read as winner & %d for the compare of "
+        "column %d bit %d" % (DUOBINARY_FAULT[0], DUOBINARY_FAULT[3], DUOBINARY_FAULT[1], DUOBINARY_FAULT[2]),
+        "blocks drawn: %d for %d kept" % (draws, len(cases.received) * model.LANES * model.ENGINES),
+    ])
+
+
 # Set engine: single-engine blocks for the engine bench
 
 ENGINE_LEVEL = (-56, -18, 18, 56)
@@ -336,6 +426,7 @@ SETS = {
     "isi": make_isi,
     "o1": make_o1,
     "o2": make_o2,
+    "duobinary": make_duobinary,
 }
 
 
