@@ -678,14 +678,17 @@ while the logic behind it is in reset.
 **Core reset.** The sequencer, crossbars, output registers, frame counts and
 FIFO read sides are cleared, and through their own synchronizers so are the
 FIFO write sides. The partitions, lane interfaces (configuration and held-out
-flags included), ring registers and bank contents survive. ``llr_valid``,
-``llr_cw_start`` and ``llr_data`` are cleared at the third rising ``core_clk``
-edge after ``core_rst_n`` falls, so at most two more words leave, and a
-codeword or frame may be cut short. The decoder must take ``core_rst_n`` too
-and discard a partial frame. The lanes keep running during
-the reset, and their words are dropped at the FIFOs. After the reset every FIFO
-resumes at its lane's next frame-start word, all lanes start unaligned, and the
-first frame out is the first whose four frame starts are written after that.
+flags included), ring registers and bank contents survive. A bank write
+registered before the reset still completes at the first ``core_clk`` edge at
+which the core is in reset, and no bank is written after that edge until the
+core leaves reset. ``llr_valid``, ``llr_cw_start`` and ``llr_data`` are cleared
+at the third rising ``core_clk`` edge after ``core_rst_n`` falls, so at most
+two more words leave, and a codeword or frame may be cut short. The decoder
+must take ``core_rst_n`` too and discard a partial frame. The lanes keep
+running during the reset, and their words are dropped at the FIFOs. After the
+reset every FIFO resumes at its lane's next frame-start word, all lanes start
+unaligned, and the first frame out is the first whose four frame starts are
+written after that.
 
 **Lane reset.** Partition *N*, lane interface *N* (port registers, pending
 configuration, held-out flag) and FIFO *N* on both sides are cleared. In the

@@ -62,6 +62,16 @@ bench's own implementation of the engine arithmetic and the bus order of the
 specification, and compares the result with the vector files. The bench and the
 model were written apart, so this checks both.
 
+Random frames, even with the ISI set, have their survivors merged by the
+oldest column of the window, so a fault in the compare that updates that
+column's reliability never reaches an LLR. The ``duobinary`` set sends a 1 + D
+channel (ISI terms equal to the levels), whose long error events keep the
+survivors into a state apart through the whole window. The generator draws
+each 144-symbol block until a fault planted in its copy of the model changes
+one of the block's LLRs: state 3's winner read with its MSB at 0 in that
+compare, for the LSB. All 64 blocks of the set pass that test, so the fault
+shows in whichever engine it sits.
+
 Runs
 ====
 
@@ -112,12 +122,13 @@ waits until STATUS shows no transfer.
        committed isi set; nothing held out
    * - ``resets``, ``ring``
      - ring reset in mid-traffic with a request inside it and words in the
-       first three cycles after it; then lane 2 reset inside a ring reset of
-       about three frames
-     - resets table, R2
+       first three cycles after it; then each lane in turn reset inside a
+       ring reset of about three frames
+     - resets table, R2, lane reload
      - every frame out; words in the first 2 cycles ignored, the third
        answered; registers at their defaults; counts from the new baseline;
-       lane 2 passes no frame until the ring is back
+       the reset lane passes no frame until the ring is back and has sent it
+       the defaults, although the lane itself left reset long before
    * - ``resets``, ``rejoin``
      - lane 0 leads lanes 1 to 3 by 40 cycles: lane 0 reset, then core resets
        ending 3 and 40 cycles after lane 0's frame start; then lanes 1 to 3
@@ -161,17 +172,29 @@ waits until STATUS shows no transfer.
        after a ring reset); commit pending and TRANSFER while a commit waits
    * - ``review``
      - the vector files checked against the bench's own decoder, then the o1
-       and o2 sets, two nominal frames and two isi frames
-     - O1, O2, O3, R3
+       and o2 sets, two nominal frames, two isi frames, and the two duobinary
+       frames under their own configuration
+     - O1, O2, O3, R3, register exchange
      - bit-exact LLRs at every position, positions 0 to 3 and 120 to 127
-       included; every bit's own competitor exercised by the isi set
+       included; every bit's own competitor exercised by the isi set; the
+       oldest column's reliability compare with unmerged survivors in every
+       engine of every lane
 
 What is not covered
 ===================
 
-The bench cannot see a fault that leaves the ports unchanged in these runs.
-One such is a FIFO write side that ignores the core reset, which the FIFO's own
-pointer assertion reports instead. Runs are kept short (about 10 s of Verilator
-time in all), so a random run covers 22 frames and seeds are fixed. Scan, clock
-gating in ``shift`` and the netlist's behaviour are covered by the sign-off
-checks and their own scripts.
+The bench cannot see a fault that leaves the ports unchanged in these runs. One
+such is a FIFO write side that ignores the core reset, which the FIFO's own
+pointer assertion reports instead. Another is a write command of the sequencer
+that is not cleared at the first edge of a core reset, because the write
+crossbar, in reset from the same edge, drops it before it reaches a bank. The
+statement of the interface that no bank is written after the first edge of a
+core reset is therefore not checked by the bench, which sees only the ports.
+It was seen in a probe of the sixteen banks' write enables over all twelve
+runs, with and without that fault. The
+sequencer's fourth slot is never opened either. It opens only while the other
+three are in use, and with frames of 144 symbols whose starts meet in the join
+window at most two are in use when a frame opens a slot. Runs are kept short
+(about 10 s of Verilator time in all), so a random run covers 22 frames and
+seeds are fixed. Scan, clock gating in ``shift`` and the netlist's behaviour
+are covered by the sign-off checks and their own scripts.

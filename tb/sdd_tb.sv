@@ -2,11 +2,12 @@
 module sdd_tb;
 
   // Vector sets in tests/cases
-  localparam int SETS = 4;
+  localparam int SETS = 5;
   localparam int SET_NOMINAL = 0;
   localparam int SET_ISI = 1;
   localparam int SET_O1 = 2;
   localparam int SET_O2 = 3;
+  localparam int SET_DUOBINARY = 4;
   localparam int MAX_FRAMES = 16;
   localparam int FRAME_LINES = 4 * 144;
   localparam int BUS_WORDS = 128;
@@ -180,7 +181,7 @@ module sdd_tb;
   logic [255:0] bus_words [SETS * MAX_FRAMES * BUS_WORDS];
   logic [7:0] config_words [SETS * 8];
   int set_frames [SETS];
-  string set_name [SETS] = '{"nominal", "isi", "o1", "o2"};
+  string set_name [SETS] = '{"nominal", "isi", "o1", "o2", "duobinary"};
 
   function automatic logic [55:0] lane_word(input int set, input int frame, input int lane, input int cycle);
     return lane_words[((set * MAX_FRAMES + frame) * 4 + lane) * 144 + cycle];
@@ -1337,26 +1338,28 @@ module sdd_tb;
     wait_traffic_done();
     expect_counts(frames_out, frames_dropped, discard, 2, 0, zero, "after the ring reset");
 
-    // lane 2 reset inside a long ring reset can get no configuration until the ring is back,
-    // so it passes no frame start until then
-    start_burst();
-    first = send_frames(SET_NOMINAL, 5, 9);
-    wait_lane_at(2, first + 1, 40);
-    ring_rst_n = 1'b0;
-    wait_lane_at(2, first + 1, 100);
-    lane_reset_pulse(2, 1'b0);
-    window = open_window(START_INSIDE, 4'b0100, NEVER, $realtime);
-    wait_lane_at(2, first + 4, 30);
-    close_window(window, $realtime);
-    window = open_window(START_INSIDE, 4'b0100, MAY, $realtime);
-    close_window(window, $realtime + SETTLE_NS);
-    @(posedge ring_clk);
-    #(ring_period * 0.25);
-    ring_rst_n = 1'b1;
-    repeat (RING_RESET_IGNORED) @(posedge ring_clk);
-    wait_transfers();
-    wait_traffic_done();
-    expect_held_out(4'b0000, "after the lane and ring resets");
+    // a lane reset inside a long ring reset can get no configuration until the ring is back,
+    // so that lane passes no frame start until then; each lane in turn
+    for (int lane = 0; lane < 4; lane++) begin
+      start_burst();
+      first = send_frames(SET_NOMINAL, 5, 9);
+      wait_lane_at(lane, first + 1, 40);
+      ring_rst_n = 1'b0;
+      wait_lane_at(lane, first + 1, 100);
+      lane_reset_pulse(lane, 1'b0);
+      window = open_window(START_INSIDE, 1 << lane, NEVER, $realtime);
+      wait_lane_at(lane, first + 4, 30);
+      close_window(window, $realtime);
+      window = open_window(START_INSIDE, 1 << lane, MAY, $realtime);
+      close_window(window, $realtime + SETTLE_NS);
+      @(posedge ring_clk);
+      #(ring_period * 0.25);
+      ring_rst_n = 1'b1;
+      repeat (RING_RESET_IGNORED) @(posedge ring_clk);
+      wait_transfers();
+      wait_traffic_done();
+      expect_held_out(4'b0000, $sformatf("after the resets of lane %0d and the ring", lane));
+    end
   endtask
 
   // Lane 0 leads lanes 1 to 3 by 40 cycles, so after its own reset it returns 104 cycles after their
@@ -1684,7 +1687,7 @@ module sdd_tb;
     expect_held_out(4'b0000, "configuration run");
   endtask
 
-  // The o1 and o2 sets bit-exact, after the vector files are checked against the specification's decoder.
+  // The o1, o2 and duobinary sets bit-exact, after the vector files are checked against the specification's decoder.
   task automatic test_review();
     for (int s = 0; s < SETS; s++)
       for (int f = 0; f < set_frames[s]; f++) check_reference(s, f);
@@ -1700,6 +1703,14 @@ module sdd_tb;
     commit_config(SET_ISI);
     start_burst();
     void'(send_frames(SET_ISI, 0, 2));
+    wait_traffic_done();
+
+    // On the 1 + D channel the survivors into a state still differ in the
+    // oldest column, where the ISI set's have merged. Every block of these
+    // frames shows a fault in that column's reliability compare.
+    commit_config(SET_DUOBINARY);
+    start_burst();
+    void'(send_frames(SET_DUOBINARY, 0, set_frames[SET_DUOBINARY]));
     wait_traffic_done();
   endtask
 
