@@ -1,0 +1,754 @@
+=======================
+Balakar-SDD integration
+=======================
+
+``sdd_top`` is placed in the chip as one hard block of 147.42 x 378.81 um. It
+contains four ``sdd_lane`` partitions standing one above the other on its west
+edge, lane 0 to the south, and sixteen ``fakeregfile_128x64`` banks in two
+columns east of them. Symbols enter on the west edge, LLRs leave on the east
+edge, the register ring enters and leaves on the south edge, and the core
+clock comes in on the north edge beside the reference PLL, which owns the
+block's north-east corner. These notes give what the chip needs to place,
+feed, clock and test the block. The reasons behind the numbers are in
+*Balakar-SDD specification* and *Floorplan and power grid*, and the ports'
+behaviour in *Balakar-SDD interface*.
+
+Every measured figure names the run that made it, as the table in ``runs/``
+numbers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - What it measured
+   * - 06
+     - *Top clock trees, routing and GDS*
+     - the flow's clock report on the first routed top, at both corners
+   * - 07
+     - *Lane partition signed off*
+     - the partition's sign-off, which passed
+   * - 08
+     - *Sign-off of the top*
+     - the top's sign-off and the target checks on the current layout
+
+The block is not signed off yet. The partition passed sign-off in run 07, and
+the top passes every check but the mutant bar in run 08, with two clock margins
+of the plan still missed. The open items are listed at the end.
+
+
+Outline and layers
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 147.42 x 378.81 um (55,844 um2)
+   * - Core
+     - 145.26 x 376.65 um, 1.08 um inside the die on every side
+   * - Partitions
+     - ``u_lane0`` to ``u_lane3``, 84.458 x 84.62 um each, upright (R0),
+       lower-left corners at x = 5.136 um and y = 5.136, 99.648, 194.400
+       and 288.912 um
+   * - Banks
+     - 8.36 x 33.6 um each, the west column mirrored (MY) at x = 99.576 um
+       and the east column upright (R0) at x = 131.976 um
+   * - Keep-out
+     - 45 x 45 um in the north-east corner, from (102.42, 333.81) to
+       (147.42, 378.81) um
+
+The outline is derived from the partition's abstract, so it follows the
+partition if that ever changes. *Floorplan and power grid* gives the bands
+that make it up and the position of every bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use
+   * - M1 to M6
+     - the partitions' signals, and their rails and straps up to their M6
+       supply pins
+   * - M1 to M7
+     - the top's signals (the router lays wires from M2 up, and M1 holds the
+       cells' pins and rails)
+   * - M4
+     - signal pins on the west and east edges
+   * - M5
+     - signal pins on the north and south edges
+   * - M8 and M9
+     - the supply grid only, with the M9 straps as the block's supply pins
+
+No signal of the block uses M8 or M9. Over the block both layers belong to
+its supply grid, which the chip's grid joins.
+
+
+Pins
+====
+
+Every signal pin stands on a routing track of its edge's layer, at least two
+tracks from its neighbours. The positions below are those of run 08's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Pins
+     - Position
+   * - West
+     - ``laneN_symbols``, ``laneN_valid``, ``laneN_frame_start``,
+       ``scan_in`` and ``scan_out`` 4N to 4N+3
+     - each facing the partition pin it drives, so the symbols lie between
+       y = 32.12 and 66.01 um for lane 0, 126.64 and 160.52 um for lane 1,
+       221.39 and 255.28 um for lane 2 and 315.90 and 349.79 um for lane 3
+   * - West
+     - ``scan_in`` and ``scan_out`` 16+N
+     - 1 um north of partition N's highest scan pin
+   * - West
+     - ``lane_clkN``, ``laneN_rst_n``
+     - in the channel north of partition N, at y = 94.72, 189.32 and
+       283.98 um for lanes 0 to 2, and in the north margin at y = 376.19 um
+       for lane 3, with the reset 1 um south of the clock
+   * - East
+     - ``llr_data``, grouped by lane (LLR n comes from lane n mod 4)
+     - each lane's 64 bits spread in ascending order over its stripe, from
+       y = 5.82 to 89.10 um for lane 0 up to 289.26 to 332.46 um for lane 3,
+       which ends 1 um below the keep-out
+   * - East
+     - ``llr_valid``, ``llr_cw_start``
+     - in the channel between lanes 1 and 2, at y = 189.32 and 190.33 um
+   * - South
+     - ``ring_in_data[31:0]``, ``ring_in_valid``, ``ring_clk``,
+       ``ring_rst_n``, ``ring_out_valid``, ``ring_out_data[0:31]``
+     - in this order from west to east, between x = 90.01 and 145.93 um
+   * - North
+     - ``core_clk``, then ``core_rst_n``, ``scan_en``, ``scan_in[20]``,
+       ``scan_out[20]``, ``scan_in[21]``, ``scan_out[21]``
+     - the clock at x = 100.43 um, 2 um west of the keep-out, and the others
+       1 um apart westward from it
+
+The east edge holds 258 pins, the west edge 280, the south edge 68 and the
+north edge 7. No pin stands on an edge of the keep-out.
+
+
+Keep-out
+========
+
+The reference PLL owns the north-east corner of the die below M8. In the
+keep-out there are no rows, no cells and no wires on M1 to M7. The flow puts a
+hard placement blockage and routing obstructions on M1 to M7 over it, and
+moves any cell that global placement leaves inside it out to 0.5 um beyond
+its edge. Rows whose rails would come within 0.5 um of it end 0.5 um west of
+it, so that no rail via or trimmed strap end stands within a spacing of its
+edge.
+
+M8 and M9 cross the keep-out. The M8 straps run over the whole die, and the
+M9 straps, the wide pair over the east bank column among them, run the full
+height of the core and pass over it. Nothing else of the block crosses it.
+The abstract obstructs every layer over the whole outline, the keep-out
+included, so the chip's router leaves it free below M8 as well. A chip that
+puts the PLL itself in that corner must cut the keep-out out of the
+abstract's obstructions on M1 to M7, and leave M8 and M9 above it to the
+block's straps.
+
+
+Power grid
+==========
+
+The block has one supply, VDD and VSS. Rails on M1 and M2 and straps on M5 to
+M7 feed the cells band by band between the macros, and *Floorplan and power
+grid* gives those layers. The chip meets the block on M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - VSS to VDD (um)
+     - Pitch of a net (um)
+     - Where
+   * - M8
+     - 2.0
+     - 1.6
+     - 7.2
+     - over the whole die
+   * - M9
+     - 2.0
+     - 1.6
+     - 7.2
+     - centred in the bands between the bank columns, 1 um clear of the
+       banks' halos
+   * - M9 over a bank column
+     - 3.68
+     - 1.0
+     - one pair a column
+     - along the full height of the core, filling the column's width
+
+Via arrays use a cut pitch of 0.078 um between M7 and M8 and 0.114 um between
+M8 and M9. The banks draw about ten times the die's average current, which is
+why each column has its own wide pair.
+
+Bumps
+-----
+
+We judged the drop with bumps on a 50 um pitch in x and y for each net, the
+VSS lattice 25 um off the VDD lattice in both, centred on the die with every
+16 um pad inside it. That gives 24 VDD and 21 VSS bumps. Each bump feeds the
+grid at points every 4 um along each M9 strap of its net whose centre lies
+under its pad, from 8 um below the bump to 8 um above it, 415 points in all
+(240 for VDD and 175 for VSS). *Floorplan and power grid* lists the bump
+positions. The figures below hold only for feeds like these, so a chip whose
+bump map lands elsewhere on the block's M9 straps must run the drop again.
+
+Static drop
+-----------
+
+The 3% static drop allowed on each net is split between the levels, because a
+partition's grid hangs from the top's at its M6 pins. Sign-off judges the drop
+at the typical supply of 0.70 V, with the workload's activity, ideal supplies
+at the feed points, and 3 mW for each bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - ``sdd_lane``
+     - 0.5%
+     - 0.217% (1.52 mV)
+     - 0.234% (1.64 mV)
+     - 07
+   * - ``sdd_top``
+     - 2.5%
+     - 1.241% (8.69 mV, at ``u_bank11.u_ram``)
+     - 0.829% (5.81 mV, at ``core_clk_tap_3``)
+     - 08
+   * - Both, added net by net
+     - 3%
+     - 1.458%
+     - 1.064%
+     - 08
+
+The block draws 189.1 mW in the workload at the typical corner (run 08), of
+which each partition takes 15.8 mW (run 07).
+
+
+Clocks
+======
+
+The three kinds of clock are mutually asynchronous, and the block needs no
+phase relation between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Port
+     - Inside the block
+   * - ``core_clk``
+     - 1.0625 GHz
+     - north, beside the keep-out
+     - a head buffer under the port and a trunk down the crossbar band
+       (x = 119.96 um) that ends in one tap for each lane's stripe, with the
+       tree builder's tree below each tap
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 933.84 MHz
+     - west, in the channel north of its partition
+     - through the channel to the partition's clock pin and to the lane
+       interface, with the top's lane registers aligned to the partition's
+       earliest register
+   * - ``ring_clk``
+     - 100 MHz
+     - south, among the ring pins
+     - the tree builder's tree
+
+Each lane clock is forwarded with its lane's symbols, so the chip should
+keep it with them. The constraints give every clock 8 ps of hold
+uncertainty and the setup uncertainties listed under `Port timing`_.
+
+Insertion and skew
+------------------
+
+The target checks of run 08 time the top flat, with each partition's netlist
+and parasitics under its instance, at the slow corner. Insertion is the latest
+arrival over every sink of the clock, the late decision registers included,
+and skew is the spread of the registers outside the offset groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS (ps)
+     - Limit
+     - Skew at SS (ps)
+     - Limit
+   * - ``core_clk``
+     - 345.5
+     - 350
+     - 39.0
+     - 80
+   * - ``lane_clk0``
+     - 405.9
+     - 595
+     - 19.0
+     - 100
+   * - ``lane_clk1``
+     - 415.9
+     - 595
+     - 20.0
+     - 100
+   * - ``lane_clk2``
+     - 423.9
+     - 595
+     - 33.2
+     - 100
+   * - ``lane_clk3``
+     - 424.6
+     - 595
+     - 36.8
+     - 100
+   * - ``ring_clk``
+     - not measured
+     -
+     - not measured
+     -
+
+The latest lane clock sink is a decision register in each partition, and the
+latest ``core_clk`` sink is in lane 0's write crossbar. Insertion and skew at
+the fast corner were not measured on run 08's layout. The flow's clock report
+on run 06's layout, which timed the lane clocks through the partition's
+timing view rather than flat, gave these at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion SS / FF (ps)
+     - Skew SS / FF (ps)
+   * - ``core_clk``
+     - 323.9 / 208.5
+     - 36.5 / 32.3
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 387.0 to 404.8 / 211.0 to 218.2
+     - 12.5 to 29.6 / 6.5 to 17.7
+   * - ``ring_clk``
+     - 211.4 / 122.9
+     - 5.0 / 6.3
+
+What the chip's tree balances
+-----------------------------
+
+Every port budget counts from the mean clock arrival at the block's registers
+of the port's clock, not from the port itself. The chip's tree should
+therefore deliver each clock to the block's port early by that mean arrival,
+so that the block's registers stand level with the chip's registers on the
+other side of each port. The latest arrival in the table above is not the
+figure to balance against, because no budget counts from it. Sign-off gave
+these means in run 08, the same in both modes, with the spread of the port
+registers around the mean at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Port registers from the mean, SS (ps)
+   * - ``core_clk``
+     - 296.3
+     - 223.6
+     - 182.6
+     - 17.2 (limit 47.05)
+   * - ``lane_clk0``
+     - 266.3
+     - 185.5
+     - 139.6
+     - 8.6 (limit 53.5)
+   * - ``lane_clk1``
+     - 286.5
+     - 204.7
+     - 158.3
+     - 4.6 (limit 53.5)
+   * - ``lane_clk2``
+     - 265.7
+     - 190.1
+     - 147.1
+     - 8.0 (limit 53.5)
+   * - ``lane_clk3``
+     - 262.7
+     - 188.5
+     - 146.1
+     - 7.5 (limit 53.5)
+   * - ``ring_clk``
+     - 205.5
+     - 151.0
+     - 119.5
+     - 4.9 (limit 500)
+
+Scheduled offsets
+-----------------
+
+Two groups inside the block are clocked apart on purpose. The bank clocks
+(``rclk`` and ``wclk`` of all sixteen macros) run early, so that the macros'
+inputs meet hold without a buffer on each of their 2,304 pins. The decision
+registers of each partition run late, to give the path-metric compare its
+subtraction. Both offsets are built after the tree, and a flow that rebuilt
+the block's trees flat would balance them away, so the chip must take the
+block's trees as they are. *Scheduled clock offsets* is the hand-off table,
+and these are its figures from run 08.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Planned
+     - SS (ps)
+     - FF (ps)
+     - Hold slack left at FF (ps)
+   * - bank clocks
+     - early, 80 to 100 ps at SS and at least 30 ps at FF after derates
+     - -83.8 on average
+     - -52.4 on average, 27.2 at worst after derates (lane 0)
+     - 14.2
+   * - decision registers
+     - late, 60 to 100 ps, never over 120 ps
+     - +93.0 to +99.0
+     - +45.8 to +48.8
+     - 18.9
+
+The bank lead at FF and the spread of one macro's input registers still miss
+the plan (see `Open items`_), though hold into the macros is met.
+
+
+Resets
+======
+
+The block has one reset for each clock domain: ``core_rst_n``,
+``lane0_rst_n`` to ``lane3_rst_n`` and ``ring_rst_n``. Each is asynchronous
+and active low, must be held for at least 40 ns, and enters a two-flop
+synchronizer in every domain it clears, so the chip needs no synchronizer of
+its own. The logic enters and leaves reset two to three cycles of its domain
+after the input changes, and a partition one cycle later again. Each reset
+works alone, and no port accepts a transfer while the logic behind it is in
+reset. The constraints bound each reset to one core period (941 ps) from its
+port, without clock latency and without a hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 24 34
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Access in the first cycle after it ends
+   * - ``core_rst_n``
+     - sequencer, crossbars, output registers, frame counts and the FIFOs
+       (read sides directly, write sides through their own synchronizers)
+     - partitions, lane interfaces with their configuration and held-out
+       flags, ring registers, bank contents
+     - A frame whose start reaches the lane ports in the first cycle after
+       the reset comes out, as do all later frames. Every lane restarts
+       unaligned, and each FIFO resumes at its lane's next frame-start word.
+   * - ``laneN_rst_n``
+     - partition N, lane interface N (port registers, pending configuration,
+       held-out flag) and FIFO N on both sides, and in the core every slot
+       that lane joined and had not finished
+     - the other lanes, slots the lane had finished, the slot being read,
+       the ring
+     - A frame start in the first cycle after the reset is ignored. The lane
+       waits for its configuration reload, which is captured within 150 ns
+       of ``laneN_rst_n`` rising while the ring is out of reset and no commit
+       is waiting, and joins at the next frame start after that.
+   * - ``ring_rst_n``
+     - ring node, staged and committed configuration (to the defaults),
+       commit and transfer state, count baselines (taken at its end)
+     - the whole data path, which keeps delivering frames, and the held-out
+       flags
+     - Words at the first two edges at which ``ring_rst_n`` is sampled high
+       are ignored, and the word at the third is taken and leaves two cycles
+       later as usual. The defaults then go once to every lane.
+
+``llr_valid``, ``llr_cw_start`` and ``llr_data`` are cleared at the third
+rising ``core_clk`` edge after ``core_rst_n`` falls, so at most two more words
+leave and a frame can be cut short. The inner decoder must take ``core_rst_n``
+too and discard a partial frame. ``ring_out_valid`` is cleared at the third
+rising ``ring_clk`` edge after ``ring_rst_n`` falls, and words in flight on
+the ring are lost.
+
+
+Port timing
+===========
+
+Budgets are the delay outside the block, counted from the mean clock arrival
+at the block's registers of the port's clock. Every input, clock ports
+included, is driven by a ``BUFx4_ASAP7_75t_R`` (pin Y), and every output is
+loaded with 5 fF. All figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Ports
+     - Clock
+     - ``func`` max / min
+     - ``shift`` max / min
+     - Direction
+   * - ``laneN_symbols``, ``laneN_valid``, ``laneN_frame_start``
+     - ``lane_clkN``
+     - 480 / 50
+     - 480 / 50
+     - in
+   * - ``scan_in`` 4N to 4N+3 and 16+N
+     - ``lane_clkN``
+     - 480 / 50
+     - 2,500 / 50
+     - in
+   * - ``scan_out`` 4N to 4N+3 and 16+N
+     - ``lane_clkN``
+     - 380 / 0
+     - 2,500 / 0
+     - out
+   * - ``llr_data``, ``llr_valid``, ``llr_cw_start``
+     - ``core_clk``
+     - 380 / 0
+     - 380 / 0
+     - out
+   * - ``scan_en``
+     - ``core_clk``
+     - 480 / 50
+     - 480 / 50
+     - in
+   * - ``scan_in[20]``
+     - ``core_clk``
+     - 480 / 50
+     - 2,500 / 50
+     - in
+   * - ``scan_out[20]``
+     - ``core_clk``
+     - 380 / 0
+     - 2,500 / 0
+     - out
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``ring_clk``
+     - 4,500 / 0
+     - 4,500 / 0
+     - in
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     - 4,500 / 0
+     - 4,500 / 0
+     - out
+   * - ``scan_in[21]``
+     - ``ring_clk``
+     - 4,500 / 0
+     - 2,500 / 50
+     - in
+   * - ``scan_out[21]``
+     - ``ring_clk``
+     - 4,500 / 0
+     - 2,500 / 0
+     - out
+   * - ``core_rst_n``, ``laneN_rst_n``, ``ring_rst_n``
+     - own domain
+     - 0, and 941 at most to the synchronizer
+     - 0, and 941 at most to the synchronizer
+     - in
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock periods
+     - Setup / hold uncertainty
+   * - ``func``
+     - ``core_clk`` 941, lane clocks 1,070, ``ring_clk`` 10,000
+     - 28 / 8, 32 / 8 and 300 / 8
+   * - ``shift``
+     - every clock 10,000
+     - 300 / 8
+
+Inside the block this leaves 558 ps from a lane port to its port register,
+533 ps from the output register to an ``llr_*`` port and 5.2 ns on each ring
+port. Every crossing between clocks inside the block is bounded by one core
+period without clock latency and has no hold check. The cells are derated by
+0.95 early and 1.05 late, and the banks as given under `What rests on the
+SRAM model`_.
+
+
+Scan
+====
+
+Scan is full, and each chain stays inside one clock domain. The block has 22
+chains on ``scan_in[21:0]`` and ``scan_out[21:0]``. In the shift mode
+``scan_en`` is 1 and every clock runs at 100 MHz, and ``scan_en`` also opens
+every clock gate. In the functional mode it is 0. The constraints hold it by
+case analysis in both modes, so its own paths to the scan flops and gates are
+not timed. The chip's test sequence must therefore change it only between
+shift and capture, with time for it to settle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Length in flops (run 08)
+   * - 4N to 4N+3, the chains of partition N
+     - ``lane_clkN``
+     - west, facing the partition's scan pins
+     - 869, 870, 869, 870
+   * - 16+N, the top's part of lane N's domain
+     - ``lane_clkN``
+     - west, beside lane N
+     - 792 each
+   * - 20, the core domain
+     - ``core_clk``
+     - north
+     - 1,733
+   * - 21, the ring domain
+     - ``ring_clk``
+     - north
+     - 357
+
+The scan flop of the kit has an inverted output only, so every chain inverts
+at each flop and a chain of odd length returns its input inverted. In run 08 a
+shift simulation of the final netlists saw the first bit of every chain after
+exactly its length and 64 bits right after it, without timing. The ``shift``
+mode had +289.9 ps of setup slack at SS and +12.8 ps of hold slack at FF in
+sign-off (run 08).
+
+
+Register ring
+=============
+
+The block is one node of the DSP's register ring, on ``ring_clk``. A word is
+32 bits, taken with ``ring_in_valid``, and holds a request bit, a write bit, a
+6-bit hop count, an 8-bit address and 16 bits of data. A request with a hop
+count above zero is passed on with the count less one. A request whose count
+is zero is executed here and answered in place, and responses pass unchanged.
+Every word leaves on ``ring_out_data`` with ``ring_out_valid`` exactly two
+ring cycles after it entered, and the node never stalls. The ``ID`` register
+at address 0x00 reads 0x5DD0. The engines' levels and ISI terms are written to
+a staged set and reach the lanes only on a commit. *Balakar-SDD interface*,
+Register ring, gives the word format and the register map.
+
+
+Building the views
+==================
+
+Both levels are built from a checkout with ``make``. The flow needs the
+sign-off command ``signoff``, OpenROAD-flow-scripts in ``$FLOW_HOME`` with the
+ASAP7 platform, and the tools of the make include in ``tools/``. ``THREADS``
+(8 by default) sets the threads of every step.
+
+``make views`` builds the partition first and then the top, and writes the
+views of each level into ``build/LEVEL/views``, with ``manifest.txt``
+listing them and their sizes. The target fails when a view is missing or
+empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the level's layout, the top's with the partition's merged in. The
+       banks are empty cells, since the kit has no layout for them.
+   * - ``LEVEL.lef``
+     - the abstract with its signal and supply pins, obstructing every layer
+       over the outline, the keep-out below M8 included
+   * - ``LEVEL_MODE_CORNER.lib``
+     - timing views for ``func`` and ``shift`` at ``ss``, ``ff`` and ``tt``,
+       each written in a session of its own from the routed layout
+   * - ``LEVEL.v``
+     - the netlist of the finished layout
+   * - ``LEVEL_CORNER.spef``
+     - the parasitics for each corner. The kit's extraction rules hold one
+       RC corner, so the three files carry the same parasitics.
+   * - ``LEVEL_MODE.sdc``
+     - the constraints of each mode around the block: clocks, uncertainty,
+       derates, the mode's ``scan_en``, driving cell, load and port budgets,
+       with the budgets counted from the clock port
+   * - ``LEVEL_estimates.txt``
+     - the port arcs that pass through a bank, whose model is typical only
+
+``make signoff`` runs the whole sign-off. It builds both levels to GDS and
+views, runs ``signoff`` on the partition and then on the top, and runs the
+target checks that sign-off does not measure (*Target scripts*). Every step
+runs even after a failure, and the target fails if any step failed. Sign-off
+took 25 minutes on the partition with 6 jobs (run 07) and 48 minutes on the
+top with 8 jobs (run 08).
+
+
+What rests on the SRAM model
+============================
+
+The kit gives ``fakeregfile_128x64`` one timing view, at the typical corner,
+and no layout. Several of the figures above rest on that.
+
+* Timing through the banks is an estimate. The typical view serves at SS and
+  FF, with its delays derated by 0.90 early and 1.10 late (twice the cells'
+  derate) and its setup and hold checks by 1.10 both ways.
+* The bank clock offset was sized from that view (50 ps of hold at a macro
+  input and 218 ps of clock-to-output), so the planned 30 ps lead at FF and
+  the hold slack left into the macros are estimates too.
+* The banks' power is taken as 3 mW each, so the block's power and static
+  drop are estimates, and the worst VDD drop of the top sits at a bank.
+* No port arc of the top's timing views passes through a bank, so the
+  views' arcs do not rest on the bank model, though the paths inside the
+  block that pass through the banks do.
+* The GDS holds the banks without layout, and the rule deck and the layout
+  check took them as their LEF pins (run 08). The chip's merge must supply
+  the real macro.
+
+When the chip brings a characterized SRAM, the timing of the top, the bank
+offsets and the drop must be taken again.
+
+
+Open items
+==========
+
+The block is not signed off at the top. The partition gave SIGNOFF PASS in
+run 07. Sign-off of the top in run 08 passed 28 checks and failed only the
+mutant bar, with at least +216.1 ps of setup slack at SS and +12.8 ps of
+hold slack at FF over both modes. ``signoff/pending`` lists the items still
+open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 28 16 22
+
+   * - Item
+     - Measured
+     - Limit
+     - Run
+   * - mutants caught by the top's testbench
+     - 25 of 30 (83.3%)
+     - 85%
+     - 08
+   * - bank clocks' lead over their input registers at FF, after derates
+     - 27.2 ps, set by lane 0's banks, the farthest from the trunk
+     - at least 30 ps
+     - 08
+   * - spread of a macro's input registers at FF
+     - 33.0 ps at ``u_bank1``, 17.1 ps at ``u_bank12`` and ``u_bank14``
+     - 15 ps
+     - 08
+
+Four of the five surviving mutants change nothing at the ports by a reading
+of the RTL, but the prover did not decide them. The fifth, planted the same
+way in the reference model, changed no LLR. The two clock items miss the
+plan's margins and not timing, since hold into the macros still has +12.8 ps
+at FF in sign-off (run 08). In run 08's tree a later tap for lane 0's stripe
+would have pushed the core clock's insertion past 350 ps. Every clock figure
+in these notes is that of run 08 or run 06, and must be taken again after any
+change to the clock trees.
