@@ -91,6 +91,22 @@ its pin beyond the scheduled offset. It was 33.0 ps at ``u_bank1`` and
 17.1 ps at ``u_bank12`` and ``u_bank14``, and is now 12.4 ps at ``u_bank4``,
 whose lane leads by more than the group's mean.
 
+Offset table
+------------
+
+``doc/offsets.rst`` gave the bank clocks one row, with -22.1 ps of setup
+slack gained, which hid what the offset buys: the read paths out of the
+macros through the bank select gain the offset, and the write paths into
+the macros lose it. The table now gives each its own row, regenerated on
+this layout:
+
+===========================  ===========  ===============  ============  ===============
+Bank clocks                  Offset SS    Worst setup SS   Setup gained  Hold left at FF
+===========================  ===========  ===============  ============  ===============
+read paths (from ``rclk``)   -90.4 ps     +444.9 ps        +90.4 ps      +132.5 ps
+write paths (into the pins)  -90.5 ps     +337.3 ps        -90.5 ps      +17.5 ps
+===========================  ===========  ===============  ============  ===============
+
 What still misses
 -----------------
 
