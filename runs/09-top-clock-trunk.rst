@@ -107,6 +107,13 @@ read paths (from ``rclk``)   -90.4 ps     +444.9 ps        +90.4 ps      +132.5 
 write paths (into the pins)  -90.5 ps     +337.3 ps        -90.5 ps      +17.5 ps
 ===========================  ===========  ===============  ============  ===============
 
+A last try sized each tap's delay stage, from ``BUFx4`` up, until the
+stripe's latest register just met an aim of 344 ps before routing. The
+stripes took stages of 16.6 to 22.2 ps, the core insertion rose to 345.3 ps
+and its skew to 15.0 ps, and the bank lead at FF after derates came out at
+27.9 ps, no better, because the latest registers, in lane 0's write
+crossbar, bound the other stripes' means. That try was not kept.
+
 What still misses
 -----------------
 
