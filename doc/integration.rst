@@ -22,19 +22,17 @@ numbers them.
    * - Run
      - Record
      - What it measured
-   * - 06
-     - *Top clock trees, routing and GDS*
-     - the flow's clock report on the first routed top, at both corners
-   * - 07
-     - *Lane partition signed off*
-     - the partition's sign-off, which passed
-   * - 08
-     - *Sign-off of the top*
-     - the top's sign-off and the target checks on the current layout
+   * - 09
+     - *Core clock trunk of equal depth*
+     - the core clock trunk and the bank clocks of the released layout
+   * - 11
+     - *Clean sign-off of both levels*
+     - sign-off of both levels, the target checks and the flow's clock report
+       on the released layouts
 
-The block is not signed off yet. The partition passed sign-off in run 07, and
-the top passes every check but the mutant bar in run 08, with two clock margins
-of the plan still missed. The open items are listed at the end.
+The block is not signed off yet. Both levels gave SIGNOFF PASS in run 11,
+and every target check passed but one of the plan's clock margins, which
+is listed at the end.
 
 
 Outline and layers
@@ -90,7 +88,7 @@ Pins
 ====
 
 Every signal pin stands on a routing track of its edge's layer, at least two
-tracks from its neighbours. The positions below are those of run 08's layout.
+tracks from its neighbours. The positions below are those of run 11's layout.
 
 .. list-table::
    :header-rows: 1
@@ -224,20 +222,20 @@ at the feed points, and 3 mW for each bank.
      - 0.5%
      - 0.217% (1.52 mV)
      - 0.234% (1.64 mV)
-     - 07
+     - 11
    * - ``sdd_top``
      - 2.5%
-     - 1.241% (8.69 mV, at ``u_bank11.u_ram``)
-     - 0.829% (5.81 mV, at ``core_clk_tap_3``)
-     - 08
+     - 1.242% (8.69 mV, at ``u_bank11.u_ram``)
+     - 0.786% (5.50 mV, at ``u_bank9.u_ram``)
+     - 11
    * - Both, added net by net
      - 3%
-     - 1.458%
-     - 1.064%
-     - 08
+     - 1.459%
+     - 1.020%
+     - 11
 
-The block draws 189.1 mW in the workload at the typical corner (run 08), of
-which each partition takes 15.8 mW (run 07).
+The block draws 189.2 mW in the workload at the typical corner (run 11), of
+which each partition takes 15.8 mW (run 11).
 
 
 Clocks
@@ -256,9 +254,10 @@ phase relation between them.
    * - ``core_clk``
      - 1.0625 GHz
      - north, beside the keep-out
-     - a head buffer under the port and a trunk down the crossbar band
-       (x = 119.96 um) that ends in one tap for each lane's stripe, with the
-       tree builder's tree below each tap
+     - a trunk of equal depth down the crossbar band (x = 119.96 um): a
+       head buffer under the port, a repeater, a centre node and a pair node
+       for each two stripes, which drives one tap for each lane's stripe,
+       with the tree builder's tree below each tap
    * - ``lane_clk0`` to ``lane_clk3``
      - 933.84 MHz
      - west, in the channel north of its partition
@@ -277,7 +276,7 @@ uncertainty and the setup uncertainties listed under `Port timing`_.
 Insertion and skew
 ------------------
 
-The target checks of run 08 time the top flat, with each partition's netlist
+The target checks of run 11 time the top flat, with each partition's netlist
 and parasitics under its instance, at the slow corner. Insertion is the latest
 arrival over every sink of the clock, the late decision registers included,
 and skew is the spread of the registers outside the offset groups.
@@ -291,9 +290,9 @@ and skew is the spread of the registers outside the offset groups.
      - Skew at SS (ps)
      - Limit
    * - ``core_clk``
-     - 345.5
+     - 340.7
      - 350
-     - 39.0
+     - 10.6
      - 80
    * - ``lane_clk0``
      - 405.9
@@ -301,31 +300,27 @@ and skew is the spread of the registers outside the offset groups.
      - 19.0
      - 100
    * - ``lane_clk1``
-     - 415.9
+     - 415.0
      - 595
      - 20.0
      - 100
    * - ``lane_clk2``
      - 423.9
      - 595
-     - 33.2
+     - 34.1
      - 100
    * - ``lane_clk3``
      - 424.6
      - 595
-     - 36.8
+     - 37.2
      - 100
-   * - ``ring_clk``
-     - not measured
-     -
-     - not measured
-     -
 
 The latest lane clock sink is a decision register in each partition, and the
-latest ``core_clk`` sink is in lane 0's write crossbar. Insertion and skew at
-the fast corner were not measured on run 08's layout. The flow's clock report
-on run 06's layout, which timed the lane clocks through the partition's
-timing view rather than flat, gave these at both corners:
+latest ``core_clk`` sink is in lane 0's write crossbar. The flow's clock
+report on the same layout, which times the lane clocks through the
+partition's timing view rather than flat and takes the registers midway
+between their early and late arrival, gives both corners and the ring
+clock:
 
 .. list-table::
    :header-rows: 1
@@ -334,14 +329,14 @@ timing view rather than flat, gave these at both corners:
      - Insertion SS / FF (ps)
      - Skew SS / FF (ps)
    * - ``core_clk``
-     - 323.9 / 208.5
-     - 36.5 / 32.3
+     - 319.8 / 205.4
+     - 8.3 / 8.0
    * - ``lane_clk0`` to ``lane_clk3``
-     - 387.0 to 404.8 / 211.0 to 218.2
-     - 12.5 to 29.6 / 6.5 to 17.7
+     - 386.9 to 404.7 / 211.0 to 218.1
+     - 12.2 to 29.9 / 6.7 to 17.6
    * - ``ring_clk``
-     - 211.4 / 122.9
-     - 5.0 / 6.3
+     - 211.4 / 123.0
+     - 5.1 / 6.2
 
 What the chip's tree balances
 -----------------------------
@@ -352,7 +347,7 @@ therefore deliver each clock to the block's port early by that mean arrival,
 so that the block's registers stand level with the chip's registers on the
 other side of each port. The latest arrival in the table above is not the
 figure to balance against, because no budget counts from it. Sign-off gave
-these means in run 08, the same in both modes, with the spread of the port
+these means in run 11, the same in both modes, with the spread of the port
 registers around the mean at SS.
 
 .. list-table::
@@ -364,35 +359,35 @@ registers around the mean at SS.
      - FF (ps)
      - Port registers from the mean, SS (ps)
    * - ``core_clk``
-     - 296.3
-     - 223.6
-     - 182.6
-     - 17.2 (limit 47.05)
+     - 311.4
+     - 239.1
+     - 198.8
+     - 4.2 (limit 47.05)
    * - ``lane_clk0``
-     - 266.3
-     - 185.5
-     - 139.6
-     - 8.6 (limit 53.5)
+     - 266.2
+     - 185.3
+     - 139.5
+     - 9.3 (limit 53.5)
    * - ``lane_clk1``
-     - 286.5
-     - 204.7
-     - 158.3
-     - 4.6 (limit 53.5)
+     - 282.9
+     - 202.7
+     - 157.1
+     - 6.0 (limit 53.5)
    * - ``lane_clk2``
-     - 265.7
-     - 190.1
-     - 147.1
-     - 8.0 (limit 53.5)
+     - 265.0
+     - 189.7
+     - 146.9
+     - 8.6 (limit 53.5)
    * - ``lane_clk3``
-     - 262.7
+     - 262.6
      - 188.5
      - 146.1
-     - 7.5 (limit 53.5)
+     - 8.3 (limit 53.5)
    * - ``ring_clk``
-     - 205.5
-     - 151.0
-     - 119.5
-     - 4.9 (limit 500)
+     - 204.3
+     - 150.2
+     - 118.8
+     - 4.7 (limit 500)
 
 Scheduled offsets
 -----------------
@@ -404,7 +399,9 @@ registers of each partition run late, to give the path-metric compare its
 subtraction. Both offsets are built after the tree, and a flow that rebuilt
 the block's trees flat would balance them away, so the chip must take the
 block's trees as they are. *Scheduled clock offsets* is the hand-off table,
-and these are its figures from run 08.
+and these are its figures from run 11. The bank clocks' read paths, out of
+the macros through the bank select, gain the offset, and their write paths,
+into the macros, spend it.
 
 .. list-table::
    :header-rows: 1
@@ -414,19 +411,24 @@ and these are its figures from run 08.
      - SS (ps)
      - FF (ps)
      - Hold slack left at FF (ps)
-   * - bank clocks
+   * - bank clocks, read paths
      - early, 80 to 100 ps at SS and at least 30 ps at FF after derates
-     - -83.8 on average
-     - -52.4 on average, 27.2 at worst after derates (lane 0)
-     - 14.2
+     - -90.4
+     - -54.4
+     - 132.5
+   * - bank clocks, write paths
+     - as above
+     - -90.5
+     - -54.4, and 28.1 after derates
+     - 17.5
    * - decision registers
      - late, 60 to 100 ps, never over 120 ps
-     - +93.0 to +99.0
+     - +93.1 to +99.0
      - +45.8 to +48.8
      - 18.9
 
-The bank lead at FF and the spread of one macro's input registers still miss
-the plan (see `Open items`_), though hold into the macros is met.
+The bank lead at FF after derates still misses the plan (see `Open items`_),
+though hold into the macros is met.
 
 
 Resets
@@ -601,7 +603,7 @@ shift and capture, with time for it to settle.
    * - Chains
      - Clock
      - Ports
-     - Length in flops (run 08)
+     - Length in flops (run 11)
    * - 4N to 4N+3, the chains of partition N
      - ``lane_clkN``
      - west, facing the partition's scan pins
@@ -620,11 +622,11 @@ shift and capture, with time for it to settle.
      - 357
 
 The scan flop of the kit has an inverted output only, so every chain inverts
-at each flop and a chain of odd length returns its input inverted. In run 08 a
+at each flop and a chain of odd length returns its input inverted. In run 11 a
 shift simulation of the final netlists saw the first bit of every chain after
 exactly its length and 64 bits right after it, without timing. The ``shift``
-mode had +289.9 ps of setup slack at SS and +12.8 ps of hold slack at FF in
-sign-off (run 08).
+mode had +297.9 ps of setup slack at SS and +15.1 ps of hold slack at FF in
+sign-off (run 11).
 
 
 Register ring
@@ -684,9 +686,9 @@ empty.
 ``make signoff`` runs the whole sign-off. It builds both levels to GDS and
 views, runs ``signoff`` on the partition and then on the top, and runs the
 target checks that sign-off does not measure (*Target scripts*). Every step
-runs even after a failure, and the target fails if any step failed. Sign-off
-took 25 minutes on the partition with 6 jobs (run 07) and 48 minutes on the
-top with 8 jobs (run 08).
+runs even after a failure, and the target fails if any step failed. The
+whole target took 70 minutes with eight threads in run 11, of which sign-off
+took 16 minutes on the partition and 41 on the top.
 
 
 What rests on the SRAM model
@@ -707,7 +709,7 @@ and no layout. Several of the figures above rest on that.
   views' arcs do not rest on the bank model, though the paths inside the
   block that pass through the banks do.
 * The GDS holds the banks without layout, and the rule deck and the layout
-  check took them as their LEF pins (run 08). The chip's merge must supply
+  check took them as their LEF pins (run 11). The chip's merge must supply
   the real macro.
 
 When the chip brings a characterized SRAM, the timing of the top, the bank
@@ -717,11 +719,10 @@ offsets and the drop must be taken again.
 Open items
 ==========
 
-The block is not signed off at the top. The partition gave SIGNOFF PASS in
-run 07. Sign-off of the top in run 08 passed 28 checks and failed only the
-mutant bar, with at least +216.1 ps of setup slack at SS and +12.8 ps of
-hold slack at FF over both modes. ``signoff/pending`` lists the items still
-open:
+The block is not signed off. Both levels gave SIGNOFF PASS in run 11, with
++229.9 ps of setup slack at SS and +15.1 ps of hold slack at FF over both
+modes at the top, and every target check passed but one. ``signoff/pending``
+lists it:
 
 .. list-table::
    :header-rows: 1
@@ -731,24 +732,16 @@ open:
      - Measured
      - Limit
      - Run
-   * - mutants caught by the top's testbench
-     - 25 of 30 (83.3%)
-     - 85%
-     - 08
-   * - bank clocks' lead over their input registers at FF, after derates
-     - 27.2 ps, set by lane 0's banks, the farthest from the trunk
+   * - bank clocks' lead over the core registers at FF, after derates
+     - 28.1 ps, the outer lanes' banks leading least
      - at least 30 ps
-     - 08
-   * - spread of a macro's input registers at FF
-     - 33.0 ps at ``u_bank1``, 17.1 ps at ``u_bank12`` and ``u_bank14``
-     - 15 ps
-     - 08
+     - 11
 
-Four of the five surviving mutants change nothing at the ports by a reading
-of the RTL, but the prover did not decide them. The fifth, planted the same
-way in the reference model, changed no LLR. The two clock items miss the
-plan's margins and not timing, since hold into the macros still has +12.8 ps
-at FF in sign-off (run 08). In run 08's tree a later tap for lane 0's stripe
-would have pushed the core clock's insertion past 350 ps. Every clock figure
-in these notes is that of run 08 or run 06, and must be taken again after any
-change to the clock trees.
+The item misses the plan's margin and not timing, since hold into the
+macros has +15.1 ps at FF in sign-off. The insertion limit of 350 ps binds
+the registers' side of the offset, and the long wires to the outer lanes'
+banks do not speed up at FF with the cells (run 09). Three of the top's 30
+drawn mutants survive sign-off's mutant check, which passes at 90%. Each
+changes no output with legal inputs by a reading of the RTL, not by proof
+(run 10). Every clock figure in these notes is that of run 11, and must be
+taken again after any change to the clock trees.

@@ -1013,10 +1013,11 @@ outline and the bands of *Floorplan and power grid*.
 Results so far
 ==============
 
-Both levels have been routed and taken through sign-off. The partition
-gives SIGNOFF PASS (*Lane partition signed off*). The top passes every check
-but the mutant bar, 25 of 30 mutants caught against 26 (*Sign-off of the
-top*). The README's table holds the targets against these runs, and
+Both levels have been routed and taken through sign-off. One clean
+``make signoff`` gave SIGNOFF PASS at both levels (*Clean sign-off of both
+levels*), and every own check of the targets passed but the bank clocks'
+lead at FF after derates, 28.1 ps against 30 ps (*Core clock trunk of equal
+depth*). The README's table holds the targets against these runs, and
 ``signoff/pending`` the open items. The figures below are those of the
 partition's run and of the top's placement.
 

@@ -22,4 +22,6 @@ Run  Stage reached             WNS        TNS  Hold  Overflow  DRC      Area um2
 08   sign-off (sdd_top)        +216.1     0    12.8  0         0 / 0    3,485.7
 09   GDS (sdd_top)             +220.9     0    15.3  0         0 / n/a  3,500.7
 10   mutants (sdd_top)         n/a        n/a  n/a   n/a       n/a      n/a
+11   sign-off PASS (sdd_lane)  +50.0      0    15.6  0         0 / 0    4,112.2
+11   sign-off PASS (sdd_top)   +229.9     0    15.1  0         0 / 0    3,500.7
 ===  ========================  =========  ===  ====  ========  =======  =========
