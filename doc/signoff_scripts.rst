@@ -53,7 +53,8 @@ inputs`_).
    * - ``target-offsets``
      - ``scripts/targets/clock_offsets.py``
      - ``sdd_top``, flat
-     - final netlists and parasitics, and writes ``doc/offsets.rst``
+     - final netlists and parasitics, sign-off's FF extraction of the top for
+       the cross-check, and writes ``doc/offsets.rst``
    * - ``target-ir``
      - ``scripts/targets/ir_drop.py``
      - ``sdd_top`` with ``sdd_lane``
@@ -118,9 +119,14 @@ Limits
    * - Group share of the clock's sinks times its offset
      - under 15 ps at SS and FF
      - *Specification*, Scheduled clock offsets
-   * - Bank clocks ahead of the core registers at FF, after derates
+   * - Bank clocks ahead of the core registers at FF, after derates below
+       the common clock pin
      - at least 30 ps
      - *Specification*, Scheduled clock offsets
+   * - The bank lead of one macro's worst hold path, own figure against the
+       timer's report
+     - within 3 ps
+     - the method's own cross-check
    * - Each bank against its own input registers at FF
      - within 15 ps of the scheduled offset
      - *Specification*, Scheduled clock offsets
@@ -208,9 +214,16 @@ the late arrival of the clock's rising edge. Clock gates are no sinks.
 * The share is the group's pins over all sinks of the clock. Sign-off's mean
   arrival leaves macro pins out, so for the bank group the product is an upper
   bound of a shift that does not happen.
-* The bank clocks' lead at FF after derates is the mean early arrival of the
-  core registers minus the mean late arrival of the bank pins, the worst case
-  for hold at the macro inputs.
+* The bank clocks' lead at FF after derates is measured as a hold check sees
+  it. For a bank pin and a core register, it is the register's early arrival
+  minus the pin's late arrival, plus the late minus the early arrival at the
+  last pin that their two clock paths share. That last term is the credit
+  that the timer's clock reconvergence pessimism removal gives every check
+  between them, so the derates act only below the common pin. A pin's lead is
+  the mean over the core registers, and the group's lead is the mean over its
+  32 pins. The script traces each sink's clock path back to the port through
+  buffers, inverters and clock gates to find the common pin, and also prints
+  the figure with derates on the whole path, which ignores the credit.
 * For each register file, every register that feeds an input checked against
   one of its clock pins is compared with that pin. The gap between the two
   arrivals must lie within 15 ps of the bank group's offset, so that every
@@ -229,6 +242,37 @@ real worst hold slack into or out of the group at FF.
 
 ``clock_offsets.py --table doc/offsets.rst`` writes these figures as the
 hand-off table of offsets.
+
+Here is the lead of ``u_bank13.u_ram/wclk`` (lane 3, west column) from the
+run 11 layouts. Its clock leaves the trunk at ``core_clk_centre/Y`` and
+passes ``bank_clock_3_west`` and the bank's write clock gate. Every core
+register branches off below the same centre node, so the centre node's output
+is the common pin for all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at FF
+     - ps
+   * - Mean early arrival of the 1,733 core registers
+     - 181.9
+   * - Late arrival at ``u_bank13.u_ram/wclk``
+     - 162.3
+   * - Lead with derates on the whole path
+     - 19.5
+   * - Late minus early arrival at ``core_clk_centre/Y`` (78.2 - 68.0)
+     - 10.2
+   * - Lead from the common pin
+     - 29.8
+
+The same method, applied to one pair, is checked against the timer. The script
+reports the worst hold path into the inputs of ``u_bank13.u_ram/wclk`` at FF,
+timed on sign-off's own extraction (``report_checks -path_delay min``, with the
+clock paths expanded), and compares the launch clock arrival less the capture
+clock arrival plus the pessimism credit with its own figure for that pair.
+The two must agree within 3 ps. Sign-off's own timing report lists only the
+30 worst hold paths, and none of them ends at a macro, so this path is
+reported here.
 
 Flat timing
 -----------
@@ -307,6 +351,10 @@ the items that must fail and some that must pass.
      - scan shift
      - a chain one flop shorter than its report says, and a chain cut in the
        middle, beside a sound one
+   * - ``bank_lead_bad``
+     - offsets
+     - a register file whose clock branches off beside the core registers'
+       leaf buffer, after a common trunk of 12 buffers, so that it lags them
    * - ``reset_bad``
      - reset
      - a top whose ``llr_valid`` and one partition's ``llr_frame_start`` no

@@ -31,6 +31,7 @@ foreach name [dict keys $macro_inputs] {
 }
 
 # Rising arrival, early and late, of each clock at each pin
+set traced_sinks {}
 set table [open $::env(TARGET_OUT)/arrivals.tsv w]
 puts $table [join {corner clock pin cell kind early_ps late_ps} \t]
 foreach {pin kind} $sinks {
@@ -41,11 +42,68 @@ foreach {pin kind} $sinks {
     set found 0
     foreach {- clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
       puts $table [join [list $corner $clock $name $cell $kind $early $late] \t]
+      if {$corner == "fast" && $clock in [split $::env(TARGET_TRACE_CLOCKS)]} {
+        lappend traced_sinks $pin
+      }
       set found 1
     }
     if {!$found} {
       puts $table [join [list $corner - $name $cell $kind - -] \t]
     }
+  }
+}
+close $table
+
+# Clock path of each sink of the traced clocks, as the output pins of the tree
+# cells from the port down, and the arrivals at those pins. Two sinks' last
+# common pin is where the timer's clock reconvergence pessimism removal credits
+# a check between them.
+proc tree_driver {pin} {
+  foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $candidate direction] == "output"} {
+      return $candidate
+    }
+  }
+  return {}
+}
+
+proc tree_input {driver} {
+  set inst [$driver instance]
+  if {[get_property $inst is_clock_gate]} {
+    return [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
+  }
+  return [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+}
+
+set tree_paths [dict create]
+proc tree_path {pin} {
+  set driver [tree_driver $pin]
+  if {$driver == {}} {
+    return {}
+  }
+  set name [get_full_name $driver]
+  if {![dict exists $::tree_paths $name]} {
+    dict set ::tree_paths $name [concat [tree_path [tree_input $driver]] [list $name]]
+  }
+  return [dict get $::tree_paths $name]
+}
+
+set table [open $::env(TARGET_OUT)/clock_paths.tsv w]
+puts $table [join {pin path} \t]
+foreach pin [lsort -unique $traced_sinks] {
+  puts $table "[get_full_name $pin]\t[tree_path $pin]"
+}
+close $table
+
+set table [open $::env(TARGET_OUT)/tree_arrivals.tsv w]
+puts $table [join {corner pin early_ps late_ps} \t]
+foreach name [lsort [dict keys $tree_paths]] {
+  foreach corner {slow fast} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $name] }
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no rising clock arrival at $name ($corner)"
+    }
+    puts $table [join [list $corner $name $early $late] \t]
   }
 }
 close $table

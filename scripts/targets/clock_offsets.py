@@ -13,6 +13,7 @@ OFFSET_LIMIT_PS = 120
 SHARE_LIMIT_PS = 15
 BANK_EARLY_FAST_PS = 30
 MACRO_SKEW_FAST_PS = 15
+CROSS_CHECK_PS = 3
 CORNERS = {"slow": "SS", "fast": "FF"}
 
 
@@ -53,12 +54,47 @@ def judge_offset(report, name, group, figures):
                      SHARE_LIMIT_PS, " ps", f", share {share:.3f}")
 
 
-def judge_bank(report, level, name, figures, links):
-    """An early group at the fast corner, after derates, and each macro against its own input registers."""
+def common_path_lead(fast, tree):
+    """Lead of each bank pin over the clock's other registers at FF, with derates only below
+    the last pin that the two clock paths share: the early arrival of a register less the late
+    arrival of the bank pin, plus the late less the early arrival at their common pin, which is
+    the credit that the timer's clock reconvergence pessimism removal gives a check between
+    them. Each pin's figure is the mean over the registers."""
+    paths, nodes = tree
+    arrivals = nodes["fast"]
+    leads = {}
+    for bank in fast["inside"]:
+        bank_path = paths.get(bank["pin"])
+        if bank_path is None:
+            raise target.CannotRun(f"no clock path was traced to {bank['pin']}")
+        total = 0.0
+        for register in fast["others"]:
+            register_path = paths.get(register["pin"])
+            if register_path is None:
+                raise target.CannotRun(f"no clock path was traced to {register['pin']}")
+            common = target.common_pin(bank_path, register_path)
+            credit = 0.0
+            if common is not None:
+                common_early, common_late = arrivals[common]
+                credit = common_late - common_early
+            total += register["early"] - bank["late"] + credit
+        leads[bank["pin"]] = total / len(fast["others"])
+    return leads
+
+
+def judge_bank(report, level, name, figures, links, tree):
+    """An early group at the fast corner, after derates below the common pin, and each macro
+    against its own input registers."""
     fast = figures["fast"]
-    early = mean(row["early"] for row in fast["others"]) - mean(row["late"] for row in fast["inside"])
+    whole = mean(row["early"] for row in fast["others"]) - mean(row["late"] for row in fast["inside"])
+    leads = common_path_lead(fast, tree)
+    early = mean(leads.values())
+    figures["leads"] = leads
     report.at_least(f"{name} early at FF after derates", early, BANK_EARLY_FAST_PS, " ps",
-                    ", early arrival of the other registers against late arrival of the bank pins")
+                    f", derated below the last common pin; {whole:.1f} ps with derates on the whole path")
+    for pin, lead in sorted(leads.items()):
+        print(f"note  {level} {pin} leads by {lead:.1f} ps at FF from the common pin")
+    figures["lead"] = (early, whole)
 
     # Each macro should see the group's offset against its input registers
     registers = {row["pin"]: row["middle"] for row in fast["others"]}
@@ -81,6 +117,47 @@ def judge_bank(report, level, name, figures, links):
         gap, register = worst[macro]
         report.at_most(f"{level} {macro} skew to its input registers at FF", gap, MACRO_SKEW_FAST_PS, " ps",
                        f", beyond the scheduled {scheduled:.1f} ps, worst at {register}")
+
+
+def cross_check(report, level, entry, args, work, fast, tree, leads):
+    """The worst hold path into one macro clock pin's inputs at FF, timed on the given parasitics:
+    its launch and capture clock arrivals and the pessimism credit against the own figures."""
+    settings = target.timing_settings(entry, "func", work)
+    settings["TARGET_SPEF"] = target.need(args.cross_spef)[0]
+    settings["TARGET_MACRO_PIN"] = args.cross_check
+    target.run_router("macro_hold_path.tcl", settings, work / "macro_hold_path.log")
+    text = (work / "macro_hold_path.rpt").read_text()
+    start = re.search(r"^Startpoint: (\S+)", text, re.MULTILINE)
+    credit = re.search(r"([-0-9.]+)\s+[-0-9.]+\s+clock reconvergence pessimism", text)
+    if not start or not credit:
+        raise target.CannotRun(f"no hold path with a pessimism credit in {work / 'macro_hold_path.rpt'}")
+    times = {}
+    for time, pin in re.findall(r"([-0-9.]+) [\^v] (\S+)", text):
+        times.setdefault(pin, float(time))
+    launch_pin = f"{start.group(1)}/CLK"
+    if launch_pin not in times or args.cross_check not in times:
+        raise target.CannotRun(f"the report gives no clock arrival at {launch_pin} or {args.cross_check}")
+    launch = times[launch_pin]
+    capture = times[args.cross_check]
+    credit_ps = -float(credit.group(1))
+    timer_lead = launch - capture + credit_ps
+
+    # The same pair by the own method
+    paths, nodes = tree
+    register = next((row for row in fast["others"] if row["pin"] == launch_pin), None)
+    bank = next((row for row in fast["inside"] if row["pin"] == args.cross_check), None)
+    if register is None or bank is None:
+        raise target.CannotRun(f"{launch_pin} or {args.cross_check} has no arrival in the own tables")
+    common = target.common_pin(paths[bank["pin"]], paths[register["pin"]])
+    own_early, own_late = nodes["fast"][common]
+    own_lead = register["early"] - bank["late"] + own_late - own_early
+    print(f"note  {level} worst hold path into {args.cross_check} at FF starts at {launch_pin}: launch clock "
+          f"{launch:.1f} ps, capture clock {capture:.1f} ps, pessimism credit {credit_ps:.1f} ps, "
+          f"lead {timer_lead:.1f} ps")
+    print(f"note  {level} own figures: this pair {own_lead:.1f} ps (common pin {common}, credit "
+          f"{own_late - own_early:.1f} ps), {args.cross_check} against every register {leads[bank['pin']]:.1f} ps")
+    report.at_most(f"{level} lead of the cross-checked pair against the timer", abs(own_lead - timer_lead),
+                   CROSS_CHECK_PS, " ps", f" apart ({own_lead:.1f} against {timer_lead:.1f} ps)")
 
 
 def path_rows(name, group, figures):
@@ -122,7 +199,7 @@ def group_slack(rows_by_name, work, entry):
     return slacks
 
 
-def write_table(path, entry, rows_by_name, slacks, args):
+def write_table(path, entry, rows_by_name, slacks, leads, args):
     levels = [entry] + ([target.level(entry["partition"], args.levels)] if entry.get("partition") else [])
     if entry.get("blocks"):
         source = f"``{entry['name']}`` with every partition flat under its instance"
@@ -135,7 +212,11 @@ def write_table(path, entry, rows_by_name, slacks, args):
             "slack into or out of the group at FF. The bank clocks have a row for their read paths, launched at "
             "the macros' rclk pins and timed out of the macros through the bank select, and one for their write "
             "paths, timed into the macros and captured at their wclk and rclk pins. Each of these rows takes the "
-            "offset of its own clock pins. The figures come from "
+            "offset of its own clock pins. "
+            + "".join(f"At FF after derates, the {name} lead the core clock's other registers by {lead[0]:.1f} ps "
+                      f"measured from the last common clock pin, as a hold check sees them, and by {lead[1]:.1f} ps "
+                      "with the derates on the whole clock path. " for name, lead in leads.items())
+            + "The figures come from "
             f"{target.layout_source(levels, args.run)}.")
     lines = [
         ".. This file is generated by scripts/targets/clock_offsets.py (make target-offsets). "
@@ -173,6 +254,10 @@ def write_table(path, entry, rows_by_name, slacks, args):
 def options(parser):
     parser.add_argument("--table", help="write the hand-off table of offsets to this file")
     parser.add_argument("--run", help="the run that built the layouts, named in the table")
+    parser.add_argument("--cross-check", metavar="PIN", help="a macro clock pin whose worst hold path at FF "
+                        "is reported and compared with the own figure of its pair")
+    parser.add_argument("--cross-spef", metavar="SPEF", help="the parasitics for the cross-check, such as "
+                        "sign-off's own FF extraction")
 
 
 def check(report, entry, args, work):
@@ -185,6 +270,7 @@ def check(report, entry, args, work):
 
     grouped = {row["pin"] for group in entry["groups"] for row in target.group_members(group, rows)}
     rows_by_name = {}
+    leads = {}
     for group in entry["groups"]:
         name = f"{entry['name']} {group['name']}"
         try:
@@ -195,7 +281,11 @@ def check(report, entry, args, work):
             continue
         judge_offset(report, name, group, figures)
         if "cells" in group:
-            judge_bank(report, entry["name"], name, figures, links)
+            tree = target.clock_tree(work)
+            judge_bank(report, entry["name"], name, figures, links, tree)
+            leads[group["name"]] = figures["lead"]
+            if args.cross_check:
+                cross_check(report, entry["name"], entry, args, work, figures["fast"], tree, figures["leads"])
 
     if rows_by_name:
         slacks = group_slack(rows_by_name, work, entry)
@@ -204,7 +294,7 @@ def check(report, entry, args, work):
                   f"{slack['setup_pinned_ps'] - slack['setup_removed_ps']:+.1f} ps by the offset, "
                   f"hold {slack['hold_fast_ps']:.1f} ps at FF")
         if args.table:
-            write_table(Path(args.table), entry, rows_by_name, slacks, args)
+            write_table(Path(args.table), entry, rows_by_name, slacks, leads, args)
 
 
 if __name__ == "__main__":

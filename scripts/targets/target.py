@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -242,6 +243,7 @@ def read_table(path):
 def arrivals(entry, mode, work):
     """Clock arrival at every register and macro clock pin, by corner and clock."""
     settings = timing_settings(entry, mode, work)
+    settings["TARGET_TRACE_CLOCKS"] = sorted({group["clock"] for group in entry.get("groups", []) if "cells" in group})
     work.mkdir(parents=True, exist_ok=True)
     run_router("arrivals.tcl", settings, work / "arrivals.log")
     rows = read_table(work / "arrivals.tsv")
@@ -252,6 +254,26 @@ def arrivals(entry, mode, work):
         row["late"] = float(row["late_ps"])
         row["middle"] = (row["early"] + row["late"]) / 2
     return rows
+
+
+def clock_tree(work):
+    """Clock path of each traced sink (tree output pins from the port down), and the
+    early and late arrival at every tree pin, by corner, as written by arrivals()."""
+    paths = {row["pin"]: row["path"].split() for row in read_table(work / "clock_paths.tsv")}
+    nodes = defaultdict(dict)
+    for row in read_table(work / "tree_arrivals.tsv"):
+        nodes[row["corner"]][row["pin"]] = (float(row["early_ps"]), float(row["late_ps"]))
+    return paths, nodes
+
+
+def common_pin(first, second):
+    """The last pin that two clock paths share, or None where they part at the port."""
+    common = None
+    for one, other in zip(first, second):
+        if one != other:
+            break
+        common = one
+    return common
 
 
 def instance_of(pin):

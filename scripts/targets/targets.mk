@@ -31,8 +31,14 @@ target-insertion: $(level_views)
 target-skew: $(level_views)
 	python3 scripts/targets/clock_skew.py sdd_top
 
+# The bank lead is cross-checked on one macro's worst hold path, timed on
+# sign-off's own extraction, so the top's sign-off run comes first
+OFFSET_CROSS_PIN ?= u_bank13.u_ram/wclk
+OFFSET_CROSS_SPEF ?= $(BUILD)/sdd_top/signoff/parasitics/FF.spef
+
 target-offsets: $(level_views)
-	python3 scripts/targets/clock_offsets.py sdd_top --table doc/offsets.rst $(table_run)
+	python3 scripts/targets/clock_offsets.py sdd_top --table doc/offsets.rst $(table_run) \
+	  --cross-check $(OFFSET_CROSS_PIN) --cross-spef $(OFFSET_CROSS_SPEF)
 
 # Reads both levels' sign-off reports, so both sign-off runs come first
 target-ir:

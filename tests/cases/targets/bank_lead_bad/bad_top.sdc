@@ -1,0 +1,6 @@
+# Bank lead case (ps)
+
+create_clock -name core_clk -period 941 [get_ports core_clk]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
