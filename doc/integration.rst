@@ -147,11 +147,27 @@ edge.
 M8 and M9 cross the keep-out. The M8 straps run over the whole die, and the
 M9 straps, the wide pair over the east bank column among them, run the full
 height of the core and pass over it. Nothing else of the block crosses it.
-The abstract obstructs every layer over the whole outline, the keep-out
-included, so the chip's router leaves it free below M8 as well. A chip that
-puts the PLL itself in that corner must cut the keep-out out of the
-abstract's obstructions on M1 to M7, and leave M8 and M9 above it to the
-block's straps.
+The top's abstract leaves the keep-out open. Its obstructions on M1 to M7
+and on the threshold-voltage implant layers cover the outline less the
+45 x 45 um corner, as two rectangles (x 0 to 102.42 um at full height, and
+x 102.42 to 147.42 um up to y = 333.81 um). M8 and M9 stay obstructed over
+the whole outline, the corner included, because the block's straps cross
+it. The view is cut by ``make views``, which fails if the corner is still
+obstructed on a layer the layout keeps free there, or if a layer lost its
+obstruction. The partition's abstract needs no cut, since the keep-out lies
+outside every partition.
+
+The chip places the reference PLL in the north-east corner of the block's
+rectangle, with its outline inside the keep-out, its pins and wiring on M1 to
+M7, and nothing of its own on M8 or M9 there. The PLL's clock output reaches
+``core_clk`` on the north edge just west of the corner. The kit's technology
+file has no overlap layer (its ``OVERLAP`` layer is commented out), so the
+abstract cannot describe a rectilinear outline, and the block stays a
+147.42 x 378.81 um rectangle. The chip's placer must therefore be told that
+this one macro may overlap the block's rectangle: place both by hand as fixed
+macros, keep the macro placer off them, and accept the overlap of their
+boxes in the placement check. The chip's router then sees free M1 to M7 in
+the corner from the abstract, and routes the PLL there.
 
 
 Power grid
@@ -667,7 +683,7 @@ empty.
        banks are empty cells, since the kit has no layout for them.
    * - ``LEVEL.lef``
      - the abstract with its signal and supply pins, obstructing every layer
-       over the outline, the keep-out below M8 included
+       over the outline but the keep-out below M8 (the top's only)
    * - ``LEVEL_MODE_CORNER.lib``
      - timing views for ``func`` and ``shift`` at ``ss``, ``ff`` and ``tt``,
        each written in a session of its own from the routed layout

@@ -36,15 +36,82 @@ if {$::env(VIEW_ABSTRACT)} {
   write_abstract_lef -bloat_occupied_layers $out/$name.lef
   file copy -force $::env(VIEW_NETLIST) $out/$name.v
 
-  # Every routing obstruction of the database (the top's keep-out) must be
-  # covered in the abstract on its own layer, since the level above routes by
-  # the abstract alone.
+  # The keep-out is left open in the abstract wherever the database keeps it
+  # free: on every layer that holds a routing obstruction over it (M1 to M7
+  # at the top), and on the implant layers, since it holds no cells. Layers
+  # above it (M8 and M9) stay obstructed, because the block's straps cross it.
+  set scale [$block getDbUnitsPerMicron]
+  set keepouts [dict create]
+  set boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set rect [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $scale} }]
+    dict lappend keepouts [[$box getTechLayer] getName] $rect
+    if {$rect ni $boxes} {
+      lappend boxes $rect
+    }
+  }
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] == "IMPLANT"} {
+      dict set keepouts [$layer getName] $boxes
+    }
+  }
   set channel [open $out/$name.lef]
   set text [read $channel]
   close $channel
+  set lines {}
+  set layer ""
+  set obstructed {}
+  set in_obstructions 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+      set in_obstructions 0
+    }
+    if {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      lappend obstructed $layer
+      lappend lines $line
+      continue
+    }
+    if {!$in_obstructions || ![dict exists $keepouts $layer] ||
+        ![regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      lappend lines $line
+      continue
+    }
+    set pieces [list [list $x0 $y0 $x1 $y1]]
+    foreach cut [dict get $keepouts $layer] {
+      lassign $cut cx0 cy0 cx1 cy1
+      set remaining {}
+      foreach piece $pieces {
+        lassign $piece px0 py0 px1 py1
+        if {$cx0 >= $px1 || $cx1 <= $px0 || $cy0 >= $py1 || $cy1 <= $py0} {
+          lappend remaining $piece
+          continue
+        }
+        # West and east of the cut at full height, then south and north of it
+        if {$cx0 > $px0} { lappend remaining [list $px0 $py0 $cx0 $py1] }
+        if {$cx1 < $px1} { lappend remaining [list $cx1 $py0 $px1 $py1] }
+        set left [expr {max($px0, $cx0)}]
+        set right [expr {min($px1, $cx1)}]
+        if {$cy0 > $py0} { lappend remaining [list $left $py0 $right $cy0] }
+        if {$cy1 < $py1} { lappend remaining [list $left $cy1 $right $py1] }
+      }
+      set pieces $remaining
+    }
+    foreach piece $pieces {
+      lappend lines "${indent}RECT  [join [lmap value $piece { format %.3f $value }] { }] ;"
+    }
+  }
+  set channel [open $out/$name.lef w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+
+  # Each cut layer must now be open over its keep-out, and every other
+  # obstruction layer must still be there
   set covers [dict create]
   set layer ""
-  foreach line [split [string range $text [string first "\n  OBS" $text] end] \n] {
+  foreach line [split [string range [join $lines \n] [string first "\n  OBS" [join $lines \n]] end] \n] {
     if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
       continue
     }
@@ -52,26 +119,25 @@ if {$::env(VIEW_ABSTRACT)} {
       dict lappend covers $layer [list $x0 $y0 $x1 $y1]
     }
   }
-  set scale [$block getDbUnitsPerMicron]
   set checked 0
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set layer [[$box getTechLayer] getName]
-    set wanted [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $scale} }]
-    lassign $wanted x0 y0 x1 y1
-    set covered 0
-    foreach rect [expr {[dict exists $covers $layer] ? [dict get $covers $layer] : {}}] {
-      lassign $rect left bottom right top
-      if {$left <= $x0 && $bottom <= $y0 && $right >= $x1 && $top >= $y1} {
-        set covered 1
+  dict for {layer cuts} $keepouts {
+    foreach cut $cuts {
+      lassign $cut cx0 cy0 cx1 cy1
+      foreach rect [expr {[dict exists $covers $layer] ? [dict get $covers $layer] : {}}] {
+        lassign $rect x0 y0 x1 y1
+        if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+          utl::error FLW 942 "the abstract still obstructs $layer over the keep-out $cut"
+        }
       }
+      incr checked
     }
-    if {!$covered} {
-      utl::error FLW 942 "the obstruction on $layer at $wanted is missing from $out/$name.lef"
-    }
-    incr checked
   }
-  utl::info FLW 943 "$checked routing obstructions of the database stand in the abstract"
+  foreach layer $obstructed {
+    if {![dict exists $covers $layer]} {
+      utl::error FLW 945 "the abstract no longer obstructs $layer"
+    }
+  }
+  utl::info FLW 943 "the keep-out is open in the abstract on the $checked layers that the database keeps free there"
 }
 
 # Parasitics, extracted by the first session. The platform's rules hold one
