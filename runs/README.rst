@@ -24,4 +24,6 @@ Run  Stage reached             WNS        TNS  Hold  Overflow  DRC      Area um2
 10   mutants (sdd_top)         n/a        n/a  n/a   n/a       n/a      n/a
 11   sign-off PASS (sdd_lane)  +50.0      0    15.6  0         0 / 0    4,112.2
 11   sign-off PASS (sdd_top)   +229.9     0    15.1  0         0 / 0    3,500.7
+12   sign-off PASS (sdd_lane)  +50.0      0    15.6  0         0 / 0    4,112.2
+12   sign-off PASS (sdd_top)   +229.9     0    15.1  0         0 / 0    3,500.7
 ===  ========================  =========  ===  ====  ========  =======  =========
