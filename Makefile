@@ -77,6 +77,12 @@ sdd_top_scan_hold := scan_en=0
 sdd_top_scan_outputs := scan_out
 sdd_top_early := $(BUILD)/sdd_top/synth/sdd_top.v
 
+# Hand-off views, by the constraints and the module name of each level
+sdd_lane_sdc := sdd_lane
+sdd_lane_cell := sdd_lane
+sdd_top_sdc := sdd_top
+sdd_top_cell := sdd_top
+
 # Hand-off views. The top is timed with the partition's own views at each
 # corner, its typical one being written by the top's rules, and with the
 # register files' typical model at every corner.
@@ -277,49 +283,6 @@ $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/inputs.sha
 
 $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_fast.lib: $(BUILD)/$(1)/abstract/$(1).lef
 
-# Hand-off views: the GDS, the abstract, a timing view of each mode at each
-# corner, each in a session of its own, the netlist, parasitics for each
-# corner, and the constraints of each mode for the level above. Every view
-# must be written.
-$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).gds $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_view_libs_$$(corner))) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).*.sdc flow/common/handoff_views.tcl flow/common/handoff_sdc.tcl \
-	  flow/common/gds_cells.py,$$(TOOL_VERSIONS) $$($(1)_typical_macros) $$($(1)_view_blocks))
-
-$(BUILD)/$(1)/views/manifest.txt: $(BUILD)/$(1)/views/inputs.sha
-	rm -rf $$@ $(BUILD)/$(1)/views/$(1)* $(BUILD)/$(1)/views/work
-	mkdir -p $(BUILD)/$(1)/views/work
-	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).gds
-	klayout -b -r flow/common/gds_cells.py -rd gds=$(BUILD)/$(1)/views/$(1).gds -rd top=$(1) \
-	  -rd blocks="$$($(1)_view_blocks)" > $(BUILD)/$(1)/views/work/gds.log 2>&1 || { cat $(BUILD)/$(1)/views/work/gds.log; exit 1; }
-	for corner in $$(VIEW_CORNERS); do \
-	  case $$$$corner in \
-	    ss) libs="$$(SLOW_LIBS) $$($(1)_view_libs_ss)";; \
-	    ff) libs="$$(FAST_LIBS) $$($(1)_view_libs_ff)";; \
-	    tt) libs="$$(TYPICAL_LIBS) $$($(1)_view_libs_tt)";; \
-	  esac; \
-	  for mode in $$(VIEW_MODES); do \
-	    if [ $$$$corner$$$$mode = ssfunc ]; then abstract=1; else abstract=0; fi; \
-	    grep -v "^set_driving_cell" constraints/$(1).$$$$mode.sdc > $(BUILD)/$(1)/views/work/$(1)_$$$$mode.view.sdc || exit 1; \
-	    VIEW_LIBS="$$$$libs" VIEW_CORNER=$$$$corner VIEW_CORNER_NAME=$$$${corner^^} VIEW_MODE=$$$$mode \
-	    VIEW_ABSTRACT=$$$$abstract VIEW_NAME=$(1) VIEW_OUT=$(BUILD)/$(1)/views VIEW_WORK=$(BUILD)/$(1)/views/work \
-	    VIEW_ODB=$$(call flow_results,$(1))/6_final.odb VIEW_SPEF=$(BUILD)/$(1)/views/$(1)_ss.spef \
-	    VIEW_SDC=$(BUILD)/$(1)/views/work/$(1)_$$$$mode.view.sdc VIEW_NETLIST=$(BUILD)/$(1)/final/$(1).v \
-	    VIEW_TYPICAL_MACROS="$$($(1)_typical_macros)" PLATFORM_DIR=$$(PLATFORM_DIR) \
-	      $$(PNR_RUN) flow/common/handoff_views.tcl > $(BUILD)/$(1)/views/work/$$$${mode}_$$$$corner.log 2>&1 || \
-	      { tail -20 $(BUILD)/$(1)/views/work/$$$${mode}_$$$$corner.log; exit 1; }; \
-	  done; \
-	  test $$$$corner = ss || cp $(BUILD)/$(1)/views/$(1)_ss.spef $(BUILD)/$(1)/views/$(1)_$$$$corner.spef; \
-	done
-	for mode in $$(VIEW_MODES); do \
-	  tclsh flow/common/handoff_sdc.tcl constraints/$(1).$$$$mode.sdc $(BUILD)/$(1)/views/work/$(1)_$$$${mode}_ss.arrivals \
-	    $(BUILD)/$(1)/views/work/$(1)_$$$${mode}_ff.arrivals $(BUILD)/$(1)/views/$(1)_$$$$mode.sdc $(1) $$$$mode || exit 1; \
-	done
-	status=0; for view in $$(call view_files,$(1)); do \
-	  test -s $$$$view || { echo "$$$$view was not written"; status=1; }; \
-	done; exit $$$$status
-	cd $(BUILD)/$(1)/views && ls -l $(1)* | awk '{ print $$$$5, $$$$9 }' > manifest.txt
-	@cat $$@
-
 views-$(1): $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/views/manifest.txt
 
 # A picture of the layout for the documents
@@ -340,6 +303,55 @@ signoff-$(1): $(BUILD)/$(1)/final/$(1).gds
   image-$(1) signoff-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Hand-off views of a finished level (its constraints named by LEVEL_sdc)
+define view_rules
+
+# Hand-off views: the GDS, the abstract, a timing view of each mode at each
+# corner, each in a session of its own, the netlist, parasitics for each
+# corner, and the constraints of each mode for the level above. Every view
+# must be written.
+$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).gds $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_view_libs_$$(corner))) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$($(1)_sdc).*.sdc flow/common/handoff_views.tcl flow/common/handoff_sdc.tcl \
+	  flow/common/gds_cells.py,$$(TOOL_VERSIONS) $$($(1)_typical_macros) $$($(1)_view_blocks))
+
+$(BUILD)/$(1)/views/manifest.txt: $(BUILD)/$(1)/views/inputs.sha
+	rm -rf $$@ $(BUILD)/$(1)/views/$(1)* $(BUILD)/$(1)/views/work
+	mkdir -p $(BUILD)/$(1)/views/work
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).gds
+	klayout -b -r flow/common/gds_cells.py -rd gds=$(BUILD)/$(1)/views/$(1).gds -rd top=$($(1)_cell) \
+	  -rd blocks="$$($(1)_view_blocks)" > $(BUILD)/$(1)/views/work/gds.log 2>&1 || { cat $(BUILD)/$(1)/views/work/gds.log; exit 1; }
+	for corner in $$(VIEW_CORNERS); do \
+	  case $$$$corner in \
+	    ss) libs="$$(SLOW_LIBS) $$($(1)_view_libs_ss)";; \
+	    ff) libs="$$(FAST_LIBS) $$($(1)_view_libs_ff)";; \
+	    tt) libs="$$(TYPICAL_LIBS) $$($(1)_view_libs_tt)";; \
+	  esac; \
+	  for mode in $$(VIEW_MODES); do \
+	    if [ $$$$corner$$$$mode = ssfunc ]; then abstract=1; else abstract=0; fi; \
+	    grep -v "^set_driving_cell" constraints/$($(1)_sdc).$$$$mode.sdc > $(BUILD)/$(1)/views/work/$(1)_$$$$mode.view.sdc || exit 1; \
+	    VIEW_LIBS="$$$$libs" VIEW_CORNER=$$$$corner VIEW_CORNER_NAME=$$$${corner^^} VIEW_MODE=$$$$mode \
+	    VIEW_ABSTRACT=$$$$abstract VIEW_NAME=$(1) VIEW_CELL=$($(1)_cell) VIEW_OUT=$(BUILD)/$(1)/views VIEW_WORK=$(BUILD)/$(1)/views/work \
+	    VIEW_ODB=$$(call flow_results,$(1))/6_final.odb VIEW_SPEF=$(BUILD)/$(1)/views/$(1)_ss.spef \
+	    VIEW_SDC=$(BUILD)/$(1)/views/work/$(1)_$$$$mode.view.sdc VIEW_NETLIST=$(BUILD)/$(1)/final/$(1).v \
+	    VIEW_TYPICAL_MACROS="$$($(1)_typical_macros)" PLATFORM_DIR=$$(PLATFORM_DIR) \
+	      $$(PNR_RUN) flow/common/handoff_views.tcl > $(BUILD)/$(1)/views/work/$$$${mode}_$$$$corner.log 2>&1 || \
+	      { tail -20 $(BUILD)/$(1)/views/work/$$$${mode}_$$$$corner.log; exit 1; }; \
+	  done; \
+	  test $$$$corner = ss || cp $(BUILD)/$(1)/views/$(1)_ss.spef $(BUILD)/$(1)/views/$(1)_$$$$corner.spef; \
+	done
+	for mode in $$(VIEW_MODES); do \
+	  tclsh flow/common/handoff_sdc.tcl constraints/$($(1)_sdc).$$$$mode.sdc $(BUILD)/$(1)/views/work/$(1)_$$$${mode}_ss.arrivals \
+	    $(BUILD)/$(1)/views/work/$(1)_$$$${mode}_ff.arrivals $(BUILD)/$(1)/views/$(1)_$$$$mode.sdc $($(1)_cell) $$$$mode || exit 1; \
+	done
+	status=0; for view in $$(call view_files,$(1)); do \
+	  test -s $$$$view || { echo "$$$$view was not written"; status=1; }; \
+	done; exit $$$$status
+	cd $(BUILD)/$(1)/views && ls -l $(1)* | awk '{ print $$$$5, $$$$9 }' > manifest.txt
+	@cat $$@
+
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 views: $(LEVELS:%=views-%)
 

@@ -3,6 +3,7 @@
 set out $::env(VIEW_OUT)
 set work $::env(VIEW_WORK)
 set name $::env(VIEW_NAME)
+set cell $::env(VIEW_CELL)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set view ${name}_${mode}_$corner
@@ -52,7 +53,7 @@ if {$::env(VIEW_ABSTRACT)} {
     }
   }
   foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] == "IMPLANT"} {
+    if {[$layer getType] == "IMPLANT" && [llength $boxes]} {
       dict set keepouts [$layer getName] $boxes
     }
   }
@@ -230,12 +231,12 @@ if {$::env(VIEW_ABSTRACT)} {
 }
 
 # Timing model, with the corner, the mode and the estimates in its header
-write_timing_model -library_name $view -cell_name $name $work/$view.lib
+write_timing_model -library_name $view -cell_name $cell $work/$view.lib
 set channel [open $work/$view.lib]
 set text [read $channel]
 close $channel
 set first [string first \n $text]
-set header "/* $name, mode $mode, corner $::env(VIEW_CORNER_NAME), from $sources.\n   $note */"
+set header "/* $cell, mode $mode, corner $::env(VIEW_CORNER_NAME), from $sources.\n   $note */"
 set channel [open $out/$view.lib w]
 puts -nonewline $channel "[string range $text 0 $first]$header\n[string range $text [expr {$first + 1}] end]"
 close $channel
