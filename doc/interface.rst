@@ -509,6 +509,12 @@ counts answer with the value sampled in the cycle of the access.
      - RO
      - 0x0000
      - [7:0] symbols discarded on lane 0 to 3 since the baseline, modulo 256
+   * - 0x09
+     - ``ERASE`` (added by ECO 1)
+     - RW
+     - 0x0000
+     - [3:0] erase the LLRs of lane 0 to 3, see Lane erasure below. Only the
+       top after ECO 1 has it; the released top reads 0 here.
    * - 0x10 to 0x13
      - ``LEVEL0`` to ``LEVEL3``
      - RW
@@ -724,3 +730,123 @@ own reset clears it, so a core or ring reset leaves it set. A lane that has not
 completed a frame with the others since its own reset or a core reset is never
 held out for a missed window, and its frames are simply dropped. A slip of a
 whole frame cannot be seen at these ports.
+
+
+Lane erasure (added by ECO 1)
+=============================
+
+When a lane's optical channel loses signal, firmware can erase that lane's soft
+bits, so that the inner decoder sees LLRs of 0 (no information) from it instead
+of noise at full confidence. ECO 1 adds the ring register ``ERASE`` at 0x09 for
+this, with bits [3:0] for lanes 0 to 3. Bits 15 to 4 of its write data are
+ignored and read 0. Everything else in this document is unchanged by it.
+
+``ERASE`` answers with its state after the access, like the other RW
+registers, so a write reads back its new value. It is a ring register: a ring
+reset returns it to 0, and core and lane resets leave it as it is. It is not
+part of the configuration set, so ``COMMIT`` neither copies nor waits for it.
+
+Effect on the LLR bus
+---------------------
+
+While bit *N* is in effect for a frame, every LLR of lane *N* in that frame's
+128 bus words is 0. These are LLRs *n* = 4(2e + b) + N, in bits 4n+3 to 4n of
+``llr_data``, for all e and b. The other lanes' LLRs, ``llr_valid``,
+``llr_cw_start``, the order and timing of the words, the latencies, the frame
+counts, the drop rules and the throughput are exactly as without erasure.
+
+A lane's part of a frame is erased whole or not at all. The decision is taken
+in the core cycle in which the frame's first word leaves lane *N*'s FIFO, that
+is, the cycle in which the FIFO's read side presents a valid word with its
+frame-start flag: the frame is erased if bit *N*, after its synchronizer into
+the core clock, is 1 in that cycle. After any reset the FIFO resumes at a
+frame-start word, so every frame gets its own decision. All 128 words of that lane's part of the
+frame follow the decision, however ``ERASE`` changes later.
+
+Seen from the ports, let *T* be the rising ``ring_clk`` edge at which the
+response to the ``ERASE`` write appears on ``ring_out_data`` (two ring cycles
+after the request was presented on ``ring_in_data``); the register takes its
+new value at *T*. For lane *N*:
+
+- a frame whose frame start is taken at the lane port at a ``lane_clkN`` edge
+  after *T* follows the new value of bit *N*;
+- a frame whose frame start was taken at the lane port more than 40 ns before
+  *T*, with no valid gap before block index 10 of that frame, follows the old
+  value;
+- a frame in between is erased whole or not at all.
+
+The 40 ns cover the lane's pipeline to the FIFO (about 19 ns at 144 valid
+cycles per frame), the FIFO crossing and the two synchronizer stages, with
+margin. Frames arrive every 154 ns, so at most one frame per lane and per
+change falls in between.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - ``ERASE`` write in the ring cycle in which a commit is applied, or a
+       ``COMMIT`` write followed at once by an ``ERASE`` write
+     - Both take effect, each by its own rule. The commit's transfers, its
+       frame start and the erasure decision are independent.
+   * - ``ERASE`` write while lane *N* is held out or in lane reset
+     - The register takes the value at *T*. The lane passes no frames
+       meanwhile, and its first frame after it rejoins follows the rule above.
+   * - Ring reset with bits set
+     - ``ERASE`` returns to 0 at the edge at which ``ring_out_valid`` is
+       cleared (the third rising ``ring_clk`` edge after ``ring_rst_n``
+       falls), which is *T* for the rule above. A read after the reset gives 0.
+   * - Core reset with bits set
+     - ``ERASE`` keeps its value. The core side's frame decision is cleared
+       with the core, and the first frame out after the reset is erased for
+       every lane whose bit is set.
+   * - Lane reset of lane *N* with bit *N* set
+     - ``ERASE`` keeps its value, and the lane's frames after it rejoins are
+       erased.
+   * - A ring access in the first cycle after a reset ends
+     - After a ring reset the words at the first two edges at which
+       ``ring_rst_n`` is sampled high are ignored, and an ``ERASE`` access at
+       the third is taken as usual. Core and lane resets do not touch the ring,
+       so an ``ERASE`` access in the first ring cycle after either is taken as
+       usual, and the first frame after a core or lane reset follows the rule
+       with the bit then in effect.
+   * - ``ERASE`` changes while a frame is being written or read
+     - That frame keeps its decision. Only frames whose first word leaves
+       the FIFO later see the change.
+
+Crossing
+--------
+
+Each bit of ``ERASE`` is a level in the ring domain and crosses into
+``core_clk`` alone, through a two-flop synchronizer (``sdd_sync``). The bits
+need no common sampling, since each lane is decided on its own. A bit is read
+by the core only in the cycle of a frame-start word, and held in a register
+for the rest of the frame. A change within a synchronizer delay of that cycle
+gives either value for the whole frame, never a mix, and software changes the
+register only rarely (on loss or return of signal). The synchronizer has no
+reset, so it is valid from the first core cycle after a core reset.
+
+Structure
+---------
+
+- ``sdd_erase_register`` (instance ``u_ring.u_erase``, ring domain): decodes
+  ``ERASE`` accesses from the node's input register, holds the register
+  (``erase``, reset by the ring's synchronized reset) and ORs its read value
+  into bits 3:0 of the response before the node's output register. For every
+  other word it adds 0, so the existing read mux is unchanged.
+- ``sdd_lane_erase`` (instances ``u_erase0`` to ``u_erase3``, core domain):
+  the bit's synchronizer (``u_sync``), the frame decision register
+  (``frame_erased``, cleared by the core reset) and one AND gate per bit of
+  the lane's 64-bit word between the FIFO's read register and the write
+  crossbar's word register. The decision in the frame-start cycle uses the
+  synchronizer output directly, and the register holds it for the rest of
+  the frame.
+
+The 16 new registers are scan flops. The 12 of the core domain join the end
+of scan chain 20, and the 4 of the ring domain the end of chain 21, so those
+chains are 12 and 4 flops longer after ECO 1. No chain ends on a
+synchronizer's first stage.

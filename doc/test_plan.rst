@@ -198,3 +198,108 @@ window at most two are in use when a frame opens a slot. Runs are kept short
 (about 10 s of Verilator time in all), so a random run covers 22 frames and
 seeds are fixed. Scan, clock gating in ``shift`` and the netlist's behaviour
 are covered by the sign-off checks and their own scripts.
+
+
+Lane erasure (added by ECO 1)
+=============================
+
+ECO 1 adds the ring register ``ERASE`` at 0x09, which zeroes one lane's LLRs a
+whole frame at a time. The bench keeps its own copy of the register, built from
+the ring ports alone. A write request for this node changes the copy at the
+rising edge at which its response appears, and a ring reset clears it at the
+third edge after ``ring_rst_n`` falls. Words at the first two edges after a
+ring reset change nothing.
+
+Each lane's part of a sent frame is predicted from the time at which the lane
+port took the frame start, against the edge *T* at which the register changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame start at the lane port
+     - Part of lane *N* in the output frame
+   * - after *T*
+     - as bit *N* of the new value
+   * - more than 40 ns before *T*
+     - as bit *N* of the old value
+   * - in the 40 ns up to *T*
+     - either, but the same for all 128 words
+
+An erased part has every LLR *n* = 4(2e + b) + *N* at 0. An intact part and
+the other lanes are compared bit-exactly, as before. A part that may go either
+way must be all zero or all intact, so a frame erased from some word on fails
+the run. While ``ERASE`` is never written every part is predicted intact and
+the comparison is the bit-exact one of the runs above, so those runs are
+unchanged. The ``config`` run reads 0x09 as 0, its reset value.
+
+Every access to ``ERASE`` is checked against the copy. A write answers with bits
+3:0 of its data and 0 above, and a read with the copy. Each erase run ends with
+a line giving, for every lane, the frames checked and the frames erased, and how
+many lane parts fell inside a change window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 18 30
+
+   * - Run
+     - What it does
+     - Covers
+     - Checks
+   * - ``erase``, traffic part
+     - a forwarded request and a passing response at 0x09; writes with bits
+       15 to 4 set; then 28 nominal frames back to back, in which lane 2 is
+       set in mid-frame and cleared three frames later, each lane in turn for two
+       frames, all four for two, and ten writes that set and clear all four
+       bits, swept from about 50 ns before lane 0's next frame start to just
+       after it
+     - erasure in traffic, frame boundary, register
+     - reset value 0x0000; the forwarded and passing words leave ``ERASE``
+       alone; every lane part as predicted, and whole inside a window (the
+       run fails if no part fell inside one); exact ``FRAMES_OUT``, no drop,
+       no discard, nothing held out
+   * - ``erase``, meeting part
+     - lanes 0 and 3 erased across two core resets, with a read and then a
+       write adding lane 1 in the first ring cycle after each; lane 1 reset
+       with its bit set and a read just after; lane 3 reset with a write that
+       clears its bit just after; lane 2's bit set during its reset; lane 0
+       held out by a gap of 100 cycles and its bit cleared meanwhile; two
+       ring resets with bits set, followed by a read and by a write at the
+       first edge taken; a ``COMMIT`` write followed by ``ERASE`` writes in
+       the next four cycles; a commit held back by lane 3's reset and applied
+       during 40 ``ERASE`` writes in consecutive cycles
+     - where requests meet, for ``ERASE``
+     - the first frame out after a core reset erased on the lanes set; a
+       lane that rejoins follows the value then in effect; ``ERASE`` 0 after
+       a ring reset and the frames intact from then on; the write at the
+       first edge taken after a ring reset answered and in effect; every
+       write beside a commit answered with its value, and the commit taken
+       (committed copy read back, frames decoded with the set)
+
+The ECO's mutants are also drawn in the ring node, so its bench adds checks
+of the count and configuration registers to two runs. At the end of the
+``framing`` part, lanes 0, 1 and 3 send long frames after a ``CLEAR_COUNTS``
+(5, 13 and 40 extra symbols), and again after a second one (3, 6 and 30, and 1
+on lane 2). ``DISCARD0`` to ``DISCARD3`` are read exactly after each. Lane 3
+passes 32, so bit 5 of its Gray count moves, and lane 1 holds 23 at the second
+``CLEAR_COUNTS``, so its baseline has bit 2 set. The ``config`` run writes
+every staged register with a value of its own and then with its inverse, and
+reads each back with a separate read. It then commits the second set and reads
+``STATUS`` in each of the next 20 ring cycles. Every lane's ``TRANSFER`` bit
+must rise once and fall once, which fails when the ring lowers a request
+before it has seen the acknowledge.
+
+Sign-off allows a bench twelve runs, so the top after ECO 1 runs both parts
+in one run, ``+test=erase``, and both ``frame_errors`` parts in one run,
+``+test=frame_errors +part=all``. Between the parts every domain is reset and
+started as at the beginning of a run, and the erase checker's record of
+changes starts anew. The single parts still run on their own, and the
+released bench list keeps its two ``frame_errors`` runs. The ``erase`` run
+takes about 2.2 s in Verilator, and the ECO's twelve runs 19.2 s together.
+
+Some parts of the design cannot be seen at the ports. The reset value of the
+frame decision register never reaches the bus, because after a core reset
+each FIFO passes a frame-start word first, which takes a new decision. A decision sampled on ``frame_start``
+without the FIFO's valid also passed both runs. The synchronizer behaves as a
+plain delay in simulation and is left to the crossing check. The ring cycle in
+which a commit is applied cannot be seen either, so the ``meet`` run writes
+``ERASE`` in every cycle around it.
