@@ -26,3 +26,17 @@ sdd_top,setup_slack_ns,0.216106
 sdd_top,synth_cells,13283
 sdd_top,timed_endpoints,27346
 sdd_top,wire_length_um,167630
+sdd_top_eco1,bench_symbols_per_cycle,25.0049
+sdd_top_eco1,cell_area_um2,3541.57
+sdd_top_eco1,core_area_um2,54712.2
+sdd_top_eco1,die_area_um2,55844.2
+sdd_top_eco1,excepted_endpoints,2456
+sdd_top_eco1,exceptions,18
+sdd_top_eco1,hold_slack_ns,0.01508
+sdd_top_eco1,max_delays_ns,0.941
+sdd_top_eco1,period_ns,0.941
+sdd_top_eco1,power_mw,189.237
+sdd_top_eco1,setup_slack_ns,0.215278
+sdd_top_eco1,synth_cells,13417
+sdd_top_eco1,timed_endpoints,27410
+sdd_top_eco1,wire_length_um,172494
