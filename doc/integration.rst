@@ -713,6 +713,24 @@ runs even after a failure, and the target fails if any step failed. The
 whole target took 69 minutes with eight threads in run 12.
 
 
+The top after ECO 1
+===================
+
+ECO 1 adds lane erasure to the released top without touching its partitions
+(*Balakar-SDD interface*, Lane erasure). The chip sees one new ring register,
+``ERASE`` at 0x09, which zeroes a lane's LLRs a whole frame at a time. The
+ports, pins, outline, keep-out, supply grid, bumps, clocks and port budgets
+are those of the released top, and every start cell keeps its place.
+
+Chains 20 and 21 end at the ECO's new registers, so they are 12 and 4 flops
+longer (1,745 and 361 flops) and the chip's scan patterns for them change.
+
+``make views`` writes the ECO's views into ``build/sdd_top_eco1/views`` as it
+does the released top's, under the file names ``sdd_top_eco1.*``. The module,
+the LEF macro, the Liberty cell and the GDS top cell keep the name
+``sdd_top``, so a chip swaps the files and nothing else. The constraints are
+the released top's.
+
 What rests on the SRAM model
 ============================
 
