@@ -33,6 +33,10 @@ numbers them.
      - *Clean sign-off of release 1.1*
      - the same, on the same layouts, with the bank lead measured from the
        common clock pin, and the views of release 1.1
+   * - 14
+     - *Clean sign-off of release 1.2*
+     - the released levels again, unchanged, and the top after ECO 1 with its
+       views
 
 The block is signed off as release 1.1. Both levels gave SIGNOFF PASS in run
 12, and every target check passed.
@@ -708,9 +712,11 @@ empty.
 
 ``make signoff`` runs the whole sign-off. It builds both levels to GDS and
 views, runs ``signoff`` on the partition and then on the top, and runs the
-target checks that sign-off does not measure (*Target scripts*). Every step
-runs even after a failure, and the target fails if any step failed. The
-whole target took 69 minutes with eight threads in run 12.
+target checks that sign-off does not measure (*Target scripts*). It then
+builds the top after ECO 1 and its views, signs it off and runs the same
+checks on it. Every step runs even after a failure, and the target fails if
+any step failed. The whole target took 114 minutes with eight threads in run
+14. Without the ECO it took 69 minutes in run 12.
 
 
 The top after ECO 1
@@ -724,6 +730,12 @@ are those of the released top, and every start cell keeps its place.
 
 Chains 20 and 21 end at the ECO's new registers, so they are 12 and 4 flops
 longer (1,745 and 361 flops) and the chip's scan patterns for them change.
+
+After ECO 1 the top has 431 more cells (22,026 placed), +215.3 ps of setup
+slack at SS, on the new erase decision path, and +15.1 ps of hold slack at
+FF. Its core clock insertion (340.7 ps), skew (10.4 ps), bank lead (38.4 ps),
+drop (1.242% at the top) and power (189.2 mW) are those of the released top
+to the figures given here (run 14).
 
 ``make views`` writes the ECO's views into ``build/sdd_top_eco1/views`` as it
 does the released top's, under the file names ``sdd_top_eco1.*``. The module,

@@ -27,4 +27,7 @@ Run  Stage reached             WNS        TNS  Hold  Overflow  DRC      Area um2
 12   sign-off PASS (sdd_lane)  +50.0      0    15.6  0         0 / 0    4,112.2
 12   sign-off PASS (sdd_top)   +229.9     0    15.1  0         0 / 0    3,500.7
 13   GDS (sdd_top_eco1)        +215.3     0    15.1  0         0 / n/a  3,541.6
+14   sign-off PASS (sdd_lane)  +50.0      0    15.6  0         0 / 0    4,112.2
+14   sign-off PASS (sdd_top)   +229.9     0    15.1  0         0 / 0    3,500.7
+14   sign-off PASS (ECO 1)     +215.3     0    15.1  0         0 / 0    3,541.6
 ===  ========================  =========  ===  ====  ========  =======  =========
