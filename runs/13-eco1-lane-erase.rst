@@ -66,9 +66,31 @@ chains 20 and 21                  1,733 and 357   1,745 and 361
 ================================  ==============  ==============
 
 The new worst setup path runs from ``u_fifo0.rd_frame_start`` through the
-frame decision and its buffer tree to ``u_wxbar0.word[51]``, the erase
-decision of lane 0 travelling from the FIFO registers in the middle of the
-core down to lane 0's word registers. Sign-off's frozen check::
+frame decision and its buffers to ``u_wxbar0.word[51]``, the erase decision
+of lane 0 travelling from the FIFO registers in the middle of the core down
+to lane 0's word registers. Repair buffered the 64-load decision net as a
+string of eight buffers along the word registers, which costs about 390 ps
+of the path but leaves 215 ps (sign-off, run 14)::
+
+    0.4359 ^ u_fifo0.rd_frame_start$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+    0.4928 ^ u_erase0._010_/Y (INVx1_ASAP7_75t_R)
+    0.5414 ^ u_erase0._012_/Y (AO332x1_ASAP7_75t_L)
+    0.5833 ^ load_slew9105/Y (BUFx2_ASAP7_75t_L)
+    ...
+    0.9263 ^ rebuffer9137/Y (BUFx2_ASAP7_75t_L)
+    0.9796 ^ u_erase0._064_/Y (AND2x2_ASAP7_75t_R)
+    0.9803 ^ u_wxbar0.word[51]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+
+The picture shows the new cells and the wires of every net that touches
+them: the AND gates beside each lane's word registers along the west bank
+column, and the decision, synchronizer and value inverters among the FIFO
+registers in the middle.
+
+.. image:: ../doc/images/sdd_top_eco1.png
+   :width: 200px
+   :alt: The ECO's new cells and the wires of the nets they touch
+
+Sign-off's frozen check::
 
     PASS  frozen       7 of 7 items passed
     figures: cells_added 431, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 747
