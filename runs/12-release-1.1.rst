@@ -123,5 +123,11 @@ M1 over the keep-out 102.42 333.81 147.42 378.81``. The partition has no
 keep-out, and its abstract is uncut. The other views have the sizes of run
 11; the top's LEF grew from 99,462 to 100,045 bytes.
 
+``signoff run --release`` then ran on the same build, the lock beside it,
+with ``-j 4`` for each level, and gave::
+
+    SIGNOFF PASS sdd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS sdd_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 Release 1.1 is this build, from commit d074100. Every sign-off check and every
 own check passed, so release 1.1 is signed off.
