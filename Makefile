@@ -383,17 +383,13 @@ test-engine:
 .PHONY: test-engine
 
 # Every level from a clean checkout to GDS and views, sign-off of each, and the
-# own checks of the targets, then ECO 1 on the released top and its checks;
-# every step runs, and the target fails if any failed
+# own checks of the targets; every step runs, and the target fails if any failed
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory final-sdd_lane views-sdd_lane final-sdd_top views-sdd_top image-sdd_lane image-sdd_top || status=1; \
 	$(MAKE) --no-print-directory signoff-sdd_lane || status=1; \
 	$(MAKE) --no-print-directory signoff-sdd_top || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	$(MAKE) --no-print-directory final-sdd_top_eco1 views-sdd_top_eco1 image-sdd_top_eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-sdd_top_eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts-eco1 eco1-lockstep || status=1; \
 	exit $$status
 
 .PHONY: signoff

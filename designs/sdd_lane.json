@@ -25,6 +25,8 @@
       "rtl/sdd_sram_bank.sv",
       "rtl/sdd_read_xbar.sv",
       "rtl/sdd_frame_seq.sv",
+      "rtl/sdd_lane_erase.sv",
+      "rtl/sdd_erase_register.sv",
       "rtl/sdd_ring_node.sv",
       "rtl/sdd_top.sv",
       "sim/fakeregfile_128x64.sv",

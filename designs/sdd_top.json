@@ -16,6 +16,8 @@
     "rtl/sdd_sram_bank.sv",
     "rtl/sdd_read_xbar.sv",
     "rtl/sdd_frame_seq.sv",
+    "rtl/sdd_lane_erase.sv",
+    "rtl/sdd_erase_register.sv",
     "rtl/sdd_ring_node.sv",
     "rtl/sdd_top.sv"
   ],
@@ -103,10 +105,10 @@
       "+test=resets +reset=ring",
       "+test=resets +reset=rejoin",
       "+test=resets +reset=holdout",
-      "+test=frame_errors +part=framing",
-      "+test=frame_errors +part=slip",
+      "+test=frame_errors +part=all",
       "+test=config",
-      "+test=review"
+      "+test=review",
+      "+test=erase"
     ]
   },
   "spec": "doc/specification.rst",

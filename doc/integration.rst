@@ -712,18 +712,18 @@ empty.
 
 ``make signoff`` runs the whole sign-off. It builds both levels to GDS and
 views, runs ``signoff`` on the partition and then on the top, and runs the
-target checks that sign-off does not measure (*Target scripts*). It then
-builds the top after ECO 1 and its views, signs it off and runs the same
-checks on it. Every step runs even after a failure, and the target fails if
-any step failed. The whole target took 114 minutes with eight threads in run
-14. Without the ECO it took 69 minutes in run 12.
+target checks that sign-off does not measure (*Target scripts*). Every step
+runs even after a failure, and the target fails if any step failed. It took
+69 minutes with eight threads in run 12. Release 1.2's commit also built the
+top after ECO 1 and its views, signed it off and checked it, in 114 minutes
+(run 14).
 
 
-The top after ECO 1
-===================
+The top after ECO 1 (release 1.2)
+=================================
 
-ECO 1 adds lane erasure to the released top without touching its partitions
-(*Balakar-SDD interface*, Lane erasure). The chip sees one new ring register,
+Release 1.2's ECO 1 adds lane erasure to the top of release 1.1 without
+touching its partitions (*Balakar-SDD interface*, Lane erasure). The chip sees one new ring register,
 ``ERASE`` at 0x09, which zeroes a lane's LLRs a whole frame at a time. The
 ports, pins, outline, keep-out, supply grid, bumps, clocks and port budgets
 are those of the released top, and every start cell keeps its place.
@@ -737,8 +737,8 @@ FF. Its core clock insertion (340.7 ps), skew (10.4 ps), bank lead (38.4 ps),
 drop (1.242% at the top) and power (189.2 mW) are those of the released top
 to the figures given here (run 14).
 
-``make views`` writes the ECO's views into ``build/sdd_top_eco1/views`` as it
-does the released top's, under the file names ``sdd_top_eco1.*``. The module,
+On release 1.2's commit, ``make views`` writes the ECO's views into
+``build/sdd_top_eco1/views`` as it does the released top's, under the file names ``sdd_top_eco1.*``. The module,
 the LEF macro, the Liberty cell and the GDS top cell keep the name
 ``sdd_top``, so a chip swaps the files and nothing else. The constraints are
 the released top's.

@@ -360,26 +360,14 @@ the items that must fail and some that must pass.
      - a top whose ``llr_valid`` and one partition's ``llr_frame_start`` no
        reset clears
 
-The top after ECO 1
-===================
+The top after ECO 1 (release 1.2)
+=================================
 
-``make signoff-scripts-eco1`` runs the checks of the top once more on the
-top after ECO 1 (level ``sdd_top_eco1`` of ``levels.json``): SLVT share,
-hold buffers, insertion, skew, offsets with the cross-check on its own
-sign-off extraction, the drop of both levels, flat timing, the scan shift
-through its longer chains 20 and 21, and the four-state reset on its netlist
-and on the patched RTL.
-
-``make eco1-lockstep`` shows that the ECO changes nothing at the ports while
-``ERASE`` stays 0, which the equivalence tool cannot show, since it holds
-inputs at constants but not a register. It runs the released testbench, which
-never writes ``ERASE``, on a wrapper that drives the released top's final
-netlist and the ECO's with the same inputs and compares their outputs at every
-edge of every clock. ``scan_out[20]`` and ``scan_out[21]`` are compared at the
-nets where their chains ended before the ECO, since the ECO appends its
-registers to those chains; the script checks that these nets have the same
-driver in both netlists. With one output buffer of the ECO's netlist turned
-into an inverter (``lockstep.py --plant 'llr_data[5]'``), every run failed.
+Release 1.2's commit also ran these checks of the top on the top after ECO 1,
+and a lockstep simulation that drove the released top's final netlist and the
+ECO's with the same inputs and compared their outputs at every clock edge
+while ``ERASE`` stayed 0 (run 14). Lane erasure is now part of the top's
+sources, so neither is part of the build.
 
 What the scripts leave out
 ==========================

@@ -273,18 +273,32 @@ def bus_order():
     return [bus_word(cycle) for cycle in range(POSITIONS)]
 
 
-def assemble_word(lane_words, word):
-    """Output word w (256 bits) from four lanes' 128 partition words."""
+def assemble_word(lane_words, word, erase=0):
+    """Output word w (256 bits) from four lanes' 128 partition words.
+
+    Bit l of erase set gives 0 for every LLR of lane l, as the ERASE register does.
+    """
     data = 0
     for index in range(64):
         lane, engine, bit, position = output_source(word, index)
+        if (erase >> lane) & 1:
+            continue
         data |= to_unsigned(lane_llr(lane_words[lane][position], engine, bit), 4) << (4 * index)
     return data
 
 
-def assemble_frame(lane_words):
-    """Output words of one frame in bus order."""
-    return [assemble_word(lane_words, bus_word(cycle)) for cycle in range(POSITIONS)]
+def assemble_frame(lane_words, erase=0):
+    """Output words of one frame in bus order, with the lanes of erase cleared."""
+    return [assemble_word(lane_words, bus_word(cycle), erase) for cycle in range(POSITIONS)]
+
+
+def erase_mask(erase):
+    """Mask of a bus word that keeps the LLRs of the lanes not erased."""
+    mask = 0
+    for index in range(64):
+        if not (erase >> (index % LANES)) & 1:
+            mask |= 0xF << (4 * index)
+    return mask
 
 
 class FrameMemory:

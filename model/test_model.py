@@ -225,6 +225,32 @@ class MapTest(unittest.TestCase):
             words = [memory.read_word(slot, model.bus_word(cycle)) for cycle in range(128)]
             self.assertEqual(words, model.assemble_frame(lane_words))
 
+    def test_erase_clears_lanes(self):
+        rng = random.Random(23)
+        lane_words = [[rng.getrandbits(64) for _ in range(128)] for _ in range(4)]
+        plain = model.assemble_frame(lane_words)
+        self.assertEqual(model.assemble_frame(lane_words, erase=0), plain)
+        self.assertEqual(model.assemble_frame(lane_words, erase=0xF), [0] * 128)
+        for erase in range(16):
+            erased = model.assemble_frame(lane_words, erase)
+            self.assertEqual(erased, [word & model.erase_mask(erase) for word in plain])
+            for cycle in (0, 77):
+                for index in range(64):
+                    nibble = (erased[cycle] >> (4 * index)) & 0xF
+                    if (erase >> (index % 4)) & 1:
+                        self.assertEqual(nibble, 0)
+                    else:
+                        self.assertEqual(nibble, (plain[cycle] >> (4 * index)) & 0xF)
+
+        # Zeroed lane words through the memory give the same frame
+        memory = model.FrameMemory()
+        for lane in range(4):
+            for position in range(128):
+                word = 0 if lane == 2 else lane_words[lane][position]
+                memory.write_lane_word(lane, 0, position, word)
+        words = [memory.read_word(0, model.bus_word(cycle)) for cycle in range(128)]
+        self.assertEqual(words, model.assemble_frame(lane_words, erase=0b0100))
+
     def test_map_checks(self):
         self.assertEqual(check_map.check(*check_map.MAPS["design"]), [])
         for name in check_map.MAPS:

@@ -26,7 +26,10 @@ module sdd_ring_node
   input  logic [LANES-1:0]          lane_held_out,
   input  logic [LANES-1:0][7:0]     discard_gray,
   input  logic [7:0]                frames_out_gray,
-  input  logic [7:0]                frames_dropped_gray
+  input  logic [7:0]                frames_dropped_gray,
+
+  // Lane erasure, to the core clock
+  output logic [LANES-1:0]          erase
 );
 
   localparam logic [15:0] ID = 16'h5DD0;
@@ -289,15 +292,35 @@ module sdd_ring_node
     endcase
   end
 
+  // Output word
+  logic [31:0] out_next;
+
+  always_comb begin
+    if (is_request && hop != '0) begin
+      out_next = {in_data[31:30], hop - 6'd1, in_data[23:0]};
+    end else if (execute) begin
+      out_next = {1'b0, is_write, 6'b0, address, read_value};
+    end else begin
+      out_next = in_data;
+    end
+  end
+
+  // Lane erase register, whose read value joins the low bits of the response
+  logic [3:0] erase_response;
+
+  sdd_erase_register u_erase (
+    .ring_clk(ring_clk),
+    .rst_n(ring_rst_n),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .response_in(out_next[3:0]),
+    .response_out(erase_response),
+    .erase(erase)
+  );
+
   // Output register
   always_ff @(posedge ring_clk) begin
-    if (is_request && hop != '0) begin
-      ring_out_data <= {in_data[31:30], hop - 6'd1, in_data[23:0]};
-    end else if (execute) begin
-      ring_out_data <= {1'b0, is_write, 6'b0, address, read_value};
-    end else begin
-      ring_out_data <= in_data;
-    end
+    ring_out_data <= {out_next[31:4], erase_response};
   end
 
   always_ff @(posedge ring_clk) begin

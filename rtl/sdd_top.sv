@@ -357,6 +357,50 @@ module sdd_top
     .rd_data(word_data[3])
   );
 
+  // Lane erasure between each FIFO and its write crossbar
+  logic [LANES-1:0] erase;
+  logic [LANES-1:0][WORD_W-1:0] word_erased;
+
+  sdd_lane_erase u_erase0 (
+    .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .erase(erase[0]),
+    .word_valid(word_valid[0]),
+    .word_frame_start(word_frame_start[0]),
+    .word_in(word_data[0]),
+    .word_out(word_erased[0])
+  );
+
+  sdd_lane_erase u_erase1 (
+    .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .erase(erase[1]),
+    .word_valid(word_valid[1]),
+    .word_frame_start(word_frame_start[1]),
+    .word_in(word_data[1]),
+    .word_out(word_erased[1])
+  );
+
+  sdd_lane_erase u_erase2 (
+    .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .erase(erase[2]),
+    .word_valid(word_valid[2]),
+    .word_frame_start(word_frame_start[2]),
+    .word_in(word_data[2]),
+    .word_out(word_erased[2])
+  );
+
+  sdd_lane_erase u_erase3 (
+    .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .erase(erase[3]),
+    .word_valid(word_valid[3]),
+    .word_frame_start(word_frame_start[3]),
+    .word_in(word_data[3]),
+    .word_out(word_erased[3])
+  );
+
   // Sequencer
   logic [LANES-1:0] write_enable;
   logic [LANES-1:0][1:0] write_slot;
@@ -399,7 +443,7 @@ module sdd_top
   sdd_write_xbar u_wxbar0 (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .word_data(word_data[0]),
+    .word_data(word_erased[0]),
     .write_enable(write_enable[0]),
     .write_slot(write_slot[0]),
     .write_position(write_position[0]),
@@ -417,7 +461,7 @@ module sdd_top
   sdd_write_xbar u_wxbar1 (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .word_data(word_data[1]),
+    .word_data(word_erased[1]),
     .write_enable(write_enable[1]),
     .write_slot(write_slot[1]),
     .write_position(write_position[1]),
@@ -435,7 +479,7 @@ module sdd_top
   sdd_write_xbar u_wxbar2 (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .word_data(word_data[2]),
+    .word_data(word_erased[2]),
     .write_enable(write_enable[2]),
     .write_slot(write_slot[2]),
     .write_position(write_position[2]),
@@ -453,7 +497,7 @@ module sdd_top
   sdd_write_xbar u_wxbar3 (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .word_data(word_data[3]),
+    .word_data(word_erased[3]),
     .write_enable(write_enable[3]),
     .write_slot(write_slot[3]),
     .write_position(write_position[3]),
@@ -722,7 +766,8 @@ module sdd_top
     .lane_held_out(held_out),
     .discard_gray(discard_gray),
     .frames_out_gray(frames_out_gray),
-    .frames_dropped_gray(frames_dropped_gray)
+    .frames_dropped_gray(frames_dropped_gray),
+    .erase(erase)
   );
 
 endmodule

@@ -46,23 +46,9 @@ step engine make test-engine
 step bench-top signoff_passes build/ci/bench-top.log run signoff/sdd_top.toml --only lock,design,bench,coverage,mutants --out build/ci/bench-top
 step lock-lane signoff_passes build/ci/lock-lane.log run signoff/sdd_lane.toml --only lock,design --out build/ci/lock-lane
 
-# The top after ECO 1: its patched sources, and its testbench on them, beside the flow below
-step eco1-sources make eco1-sources
-signoff run signoff/sdd_top_eco1.toml --only lock,design,bench --out build/ci/bench-eco1 -j 4 \
-  > build/ci/bench-eco1.log 2>&1 &
-eco1_bench=$!
-
 # Partition through global placement, equivalence, early sign-off and floorplan checks
 step flow make THREADS="$THREADS" place-sdd_lane equiv-sdd_lane early-sdd_lane synth-sdd_top early-sdd_top \
   check-floorplan check-floorplan-faults check-floorplan-top-case
-
-eco1_bench_passes() {
-  wait "$eco1_bench"
-  local status=$?
-  cat build/ci/bench-eco1.log
-  [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' build/ci/bench-eco1.log
-}
-step bench-eco1 eco1_bench_passes
 
 # Own target checks on their planted bad cases
 step target-faults make THREADS="$THREADS" scripts-faults

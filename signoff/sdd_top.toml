@@ -75,8 +75,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Crossings between the lane, core and ring domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo*.u_rd_pointer.gray", "u_fifo*.u_wr_pointer.gray", "u_lane*.discard_gray", "u_lane_if*.cfg_acknowledge", "u_lane_if*.held_out", "u_lane_if*.reload_request", "u_ring.cfg_request", "u_seq.holdout_request", "u_seq.u_dropped_counter.gray", "u_seq.u_out_counter.gray"]
-reason = "FIFO pointers and status counters are Gray-coded registers that change one bit at a time; the handshake and hold-out levels stay put until the other side answers"
+from = ["u_ring.u_erase.erase", "u_fifo*.u_rd_pointer.gray", "u_fifo*.u_wr_pointer.gray", "u_lane*.discard_gray", "u_lane_if*.cfg_acknowledge", "u_lane_if*.held_out", "u_lane_if*.reload_request", "u_ring.cfg_request", "u_seq.holdout_request", "u_seq.u_dropped_counter.gray", "u_seq.u_out_counter.gray"]
+reason = "FIFO pointers and status counters are Gray-coded registers that change one bit at a time; the handshake and hold-out levels stay put until the other side answers; each lane's erase level crosses alone and is read only at a frame-start word"
 
 [[crossing]]
 scheme = "reset"
@@ -107,3 +107,4 @@ scheme = "qualified"
 from = ["u_fifo*.g_row[*].entry"]
 to = ["u_fifo*.rd_data", "u_fifo*.rd_frame_start"]
 reason = "a FIFO word is read only after the synchronized write pointer shows it written"
+

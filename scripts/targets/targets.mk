@@ -53,50 +53,6 @@ target-scan: $(lane_final) $(top_final)
 target-reset: $(top_final)
 	python3 tb/reset/reset_x.py sdd_top
 
-# The checks of the top again on the top after ECO 1, whose own sign-off run
-# comes first for the drop and the cross-check of the bank lead
-ECO1_CHECKS := slvt hold insertion skew offsets ir flat scan reset
-eco1_final := $(BUILD)/sdd_top_eco1/final/sdd_top_eco1.gds
-eco1_views := $(level_views) $(BUILD)/sdd_top_eco1/abstract/sdd_top_eco1.spef
-eco1_runs := $(addprefix eco1-target-,$(ECO1_CHECKS))
-$(eco1_runs): export PNR_RUN := $(PNR_RUN)
-$(eco1_runs): export SIMULATE := $(SIMULATE)
-$(eco1_runs): export SLOW_LIBS := $(SLOW_LIBS)
-$(eco1_runs): export FAST_LIBS := $(FAST_LIBS)
-$(eco1_runs): export CELL_LEFS := $(CELL_LEFS)
-$(eco1_runs): export PLATFORM_DIR := $(PLATFORM_DIR)
-
-eco1-target-slvt: $(eco1_final)
-	python3 scripts/targets/slvt_share.py sdd_top_eco1
-
-eco1-target-hold: $(eco1_final)
-	python3 scripts/targets/hold_buffers.py sdd_top_eco1
-
-eco1-target-insertion: $(eco1_views)
-	python3 scripts/targets/clock_insertion.py sdd_top_eco1
-
-eco1-target-skew: $(eco1_views)
-	python3 scripts/targets/clock_skew.py sdd_top_eco1
-
-eco1-target-offsets: $(eco1_views)
-	python3 scripts/targets/clock_offsets.py sdd_top_eco1 --cross-check $(OFFSET_CROSS_PIN) \
-	  --cross-spef $(BUILD)/sdd_top_eco1/signoff/parasitics/FF.spef
-
-eco1-target-ir:
-	python3 scripts/targets/ir_drop.py sdd_top_eco1
-
-eco1-target-flat: $(eco1_views)
-	python3 scripts/targets/flat_timing.py sdd_top_eco1
-
-eco1-target-scan: $(lane_final) $(eco1_final)
-	python3 tb/scan/scan_shift.py sdd_top_eco1
-
-eco1-target-reset: $(eco1_final)
-	python3 tb/reset/reset_x.py sdd_top_eco1
-
-signoff-scripts-eco1:
-	status=0; for check in $(ECO1_CHECKS); do $(MAKE) --no-print-directory eco1-target-$$check || status=1; done; exit $$status
-
 # Every check runs, and the target fails if any of them failed
 signoff-scripts:
 	status=0; for check in $(TARGET_CHECKS); do $(MAKE) --no-print-directory target-$$check || status=1; done; exit $$status
@@ -105,4 +61,4 @@ signoff-scripts:
 scripts-faults:
 	python3 scripts/targets/faults.py
 
-.PHONY: signoff-scripts signoff-scripts-eco1 $(target_runs) $(eco1_runs)
+.PHONY: signoff-scripts $(target_runs)
