@@ -10,6 +10,7 @@ module sdd_lane_if
   input  logic                     lane_clk,
   input  logic                     lane_rst_in_n,
   output logic                     lane_rst_n,
+  input  logic                     test_en,
 
   // West port
   input  logic [ENGINES*SYM_W-1:0] port_symbols,
@@ -84,11 +85,19 @@ module sdd_lane_if
   assign capture = lane_rst_n && request_sync && !cfg_acknowledge;
 
   // The ring holds cfg_data stable from before the request rises until the
-  // acknowledge comes back, so the synchronized request qualifies it.
-  always_ff @(posedge lane_clk) begin
-    if (capture) begin
-      pending <= cfg_data;
-    end
+  // acknowledge comes back, so the synchronized request qualifies it. Both
+  // copies change only at a configuration transfer, so each has a clock gate.
+  logic pending_clk;
+
+  sdd_clock_gate u_pending_gate (
+    .clk(lane_clk),
+    .enable(capture),
+    .test_en(test_en),
+    .gclk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending <= cfg_data;
   end
 
   always_ff @(posedge lane_clk) begin
@@ -181,10 +190,17 @@ module sdd_lane_if
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (accept_start && pending_new) begin
-      active <= pending;
-    end
+  logic active_clk;
+
+  sdd_clock_gate u_active_gate (
+    .clk(lane_clk),
+    .enable(accept_start && pending_new),
+    .test_en(test_en),
+    .gclk(active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    active <= pending;
   end
 
   assign cfg_level = active[4*SYM_W-1:0];
