@@ -50,8 +50,9 @@ step lock-lane signoff_passes build/ci/lock-lane.log run signoff/sdd_lane.toml -
 step flow make THREADS="$THREADS" place-sdd_lane equiv-sdd_lane early-sdd_lane synth-sdd_top early-sdd_top \
   check-floorplan check-floorplan-faults check-floorplan-top-case
 
-# Own target checks on their planted bad cases
+# Own target checks and the power breakdown on their planted bad cases
 step target-faults make THREADS="$THREADS" scripts-faults
+step power-case make power-breakdown-case
 
 echo
 for name in "${failures[@]}"; do
