@@ -88,12 +88,13 @@ def judge_bank(report, level, name, figures, links, tree):
     fast = figures["fast"]
     whole = mean(row["early"] for row in fast["others"]) - mean(row["late"] for row in fast["inside"])
     leads = common_path_lead(fast, tree)
-    early = mean(leads.values())
+    early = min(leads.values())
     figures["leads"] = leads
-    report.at_least(f"{name} early at FF after derates", early, BANK_EARLY_FAST_PS, " ps",
-                    f", derated below the last common pin; {whole:.1f} ps with derates on the whole path")
-    for pin, lead in sorted(leads.items()):
-        print(f"note  {level} {pin} leads by {lead:.1f} ps at FF from the common pin")
+    print(f"note  {level} {name} lead by {mean(leads.values()):.1f} ps on average at FF from the common pin, "
+          f"and by {whole:.1f} ps with derates on the whole path")
+    for pin, lead in sorted(leads.items(), key=lambda item: target.natural_key(item[0])):
+        report.at_least(f"{level} {pin} early at FF after derates", lead, BANK_EARLY_FAST_PS, " ps",
+                        ", derated below the last common pin")
     figures["lead"] = (early, whole)
 
     # Each macro should see the group's offset against its input registers
@@ -213,9 +214,10 @@ def write_table(path, entry, rows_by_name, slacks, leads, args):
             "the macros' rclk pins and timed out of the macros through the bank select, and one for their write "
             "paths, timed into the macros and captured at their wclk and rclk pins. Each of these rows takes the "
             "offset of its own clock pins. "
-            + "".join(f"At FF after derates, the {name} lead the core clock's other registers by {lead[0]:.1f} ps "
-                      f"measured from the last common clock pin, as a hold check sees them, and by {lead[1]:.1f} ps "
-                      "with the derates on the whole clock path. " for name, lead in leads.items())
+            + "".join(f"At FF after derates, every pin of the {name} leads the core clock's other registers by "
+                      f"{lead[0]:.1f} ps or more, measured from the last common clock pin as a hold check sees it, "
+                      f"and the group's mean by {lead[1]:.1f} ps with the derates on the whole clock path. "
+                      for name, lead in leads.items())
             + "The figures come from "
             f"{target.layout_source(levels, args.run)}.")
     lines = [

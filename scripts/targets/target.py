@@ -280,6 +280,11 @@ def instance_of(pin):
     return pin.rsplit("/", 1)[0]
 
 
+def natural_key(name):
+    """Sorts bank13 after bank2."""
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def group_members(group, rows):
     """Rows of the offset group: registers matched by name, or every clock pin of a macro."""
     if "cells" in group:
