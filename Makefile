@@ -382,13 +382,15 @@ test-engine:
 
 .PHONY: test-engine
 
-# Every level from a clean checkout to GDS and views, sign-off of each, and the
-# own checks of the targets; every step runs, and the target fails if any failed
+# Every level from a clean checkout to GDS and views, sign-off of each, the
+# top's power breakdown and the own checks of the targets; every step runs,
+# and the target fails if any failed
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory final-sdd_lane views-sdd_lane final-sdd_top views-sdd_top image-sdd_lane image-sdd_top || status=1; \
 	$(MAKE) --no-print-directory signoff-sdd_lane || status=1; \
 	$(MAKE) --no-print-directory signoff-sdd_top || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 

@@ -303,3 +303,18 @@ without the FIFO's valid also passed both runs. The synchronizer behaves as a
 plain delay in simulation and is left to the crossing check. The ring cycle in
 which a commit is applied cannot be seen either, so the ``meet`` run writes
 ``ERASE`` in every cycle around it.
+
+Directed bench
+==============
+
+A second testbench, ``tb/extra/sdd_survivor_tb.sv``, drives the same top at its
+ports for a case that steady traffic never reaches, and sign-off counts it in
+the coverage and mutant checks but not at a release. Its one run,
+``+test=slots``, needs the fourth frame slot, which opens only while the other
+three are busy. Lane 3 trails the other lanes by 47 lane cycles and the frames
+end after their 128th word, at 138 symbols, so the first frame is still being
+read while lane 3 writes the second. Lane 0 then sends a short frame of 11
+symbols, whose one word takes the third slot, and its next frame start drops
+that slot and opens the fourth, which lane 3 joins 47 lane cycles later. The
+run compares the three frames bit-exactly with the nominal vectors and expects
+``FRAMES_OUT`` 3, ``FRAMES_DROPPED`` 1 and no lane held out.

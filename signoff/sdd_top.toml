@@ -108,3 +108,21 @@ from = ["u_fifo*.g_row[*].entry"]
 to = ["u_fifo*.rd_data", "u_fifo*.rd_frame_start"]
 reason = "a FIFO word is read only after the synchronized write pointer shows it written"
 
+# The die and the pins of release 1.2's top, which a respin must keep. Its
+# cells, nets, clock tree and routing are built again.
+[frozen]
+start = "signoff/released/sdd_top_1.2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top is implemented again from its RTL with lane erasure, so only its boundary is kept"
+
+# A respin must draw no more than release 1.2 in the workload run
+[[goal]]
+figure = "power_mw"
+max = 189.2
+
+# Directed bench beside the main one: a frame that needs the fourth frame slot
+[[extra_bench]]
+top = "sdd_survivor_tb"
+files = ["tb/extra/sdd_survivor_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=slots"]

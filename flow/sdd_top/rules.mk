@@ -89,3 +89,33 @@ check-clocks-sdd_top: $(BUILD)/sdd_top/final/clock_figures.txt
 	tclsh flow/common/check_targets.tcl $< $(patsubst %,'%',$(top_clock_targets))
 
 .PHONY: placed-sdd_top clocks-sdd_top check-clocks-sdd_top
+
+# Die and pins of the released top, the start of sign-off's [frozen] check.
+# RELEASED_DEF names the routed DEF of the release's own build.
+signoff/released/sdd_top_1.2.def: flow/sdd_top/released_pins.py
+	@test -n "$(RELEASED_DEF)" || { echo "RELEASED_DEF names no routed DEF of release 1.2"; exit 1; }
+	python3 flow/sdd_top/released_pins.py $(RELEASED_DEF) $@
+
+released-pins: signoff/released/sdd_top_1.2.def
+
+.PHONY: released-pins
+
+# Breakdown of the workload power at TT, from the top's sign-off run, which
+# comes first. POWER_BEFORE may name another build's sign-off folder and
+# netlist for a column of its own, with POWER_BEFORE_RUN.
+power_before = $(if $(POWER_BEFORE),--compare $(POWER_BEFORE)/signoff --compare-netlist $(POWER_BEFORE)/final/sdd_top.v \
+  --compare-run "$(POWER_BEFORE_RUN)")
+
+power-breakdown: $(BUILD)/sdd_top/final/sdd_top.gds
+	python3 scripts/power_breakdown.py --signoff $(BUILD)/sdd_top/signoff --netlist $(BUILD)/sdd_top/final/sdd_top.v \
+	  --run "$(if $(RUN),$(RUN),this build)" --out doc/power.rst $(power_before)
+
+# The breakdown on its planted case, a table that misses a row
+power-breakdown-case:
+	! python3 scripts/power_breakdown.py --signoff tests/cases/power_breakdown_bad/signoff \
+	  --netlist tests/cases/power_breakdown_bad/sdd_top.v --run 0 --out $(BUILD)/power_breakdown_bad.rst \
+	  2> $(BUILD)/power_breakdown_bad.log
+	grep -qF "$$(cat tests/cases/power_breakdown_bad/expected.txt)" $(BUILD)/power_breakdown_bad.log
+	test ! -e $(BUILD)/power_breakdown_bad.rst
+
+.PHONY: power-breakdown power-breakdown-case
