@@ -384,10 +384,12 @@ order. ``valid`` low marks a gap, and symbols and ``frame_start`` during a gap
 are ignored. A gap inside a frame of more than 48 lane cycles holds the lane
 out (see Resets and hold-out below). The lane cannot be stalled by the block.
 
-A frame start may arrive before the 144th valid symbol of the previous frame.
-The previous frame is then short and is dropped whole. Valid symbols after the
-144th of a frame and before the next frame start are discarded and counted in
-``DISCARDN``.
+A frame start may arrive before the 144th valid symbol of the previous frame,
+which then ends there. Its engines emit only the positions that they reached,
+position *k* with valid symbol 5 + *k* + W (W = 6), so the previous frame is
+whole if it had 138 valid symbols or more, and is otherwise short and dropped
+whole. Valid symbols after the 144th of a frame and before the next frame
+start are discarded and counted in ``DISCARDN``.
 
 The four lanes' frame starts of one frame must reach their ports within 32 lane
 cycles of each other. They always join one frame up to 47 lane cycles apart,
