@@ -76,13 +76,13 @@ estimate_parasitics -placement
 # CLOCK_INSERTION_AIM (ps at the slow corner), which leaves room for what
 # routing adds. The earliest stripes are then delayed towards the latest
 # until core_clk is within CLOCK_SKEW_AIM.
-proc bank_leads {plans lane} {
+proc bank_leads {plans lane {scene slow}} {
   set leads {}
   foreach plan $plans {
     lassign $plan gate macro_pin registers
     regexp {^u_bank(\d+)\.} [$gate getName] -> bank
     if {$bank / 4 == $lane} {
-      lappend leads [expr {[mean_arrival $registers slow] - [pin_arrival $macro_pin slow]}]
+      lappend leads [expr {[mean_arrival $registers $scene] - [pin_arrival $macro_pin $scene]}]
     }
   }
   return [tcl::mathfunc::min {*}$leads]
@@ -137,24 +137,45 @@ proc delay_tap {stripe master} {
   dict set ::tap_delays $stripe [list [incr stages] [expr {$added + [pin_arrival core_clk_tap_$stripe/A slow] - $before}]]
 }
 
-# A full stage is a BUFx4 of about 25 ps, and where that would pass the aim
-# a short stage, a BUFx12f of about 12 ps, is tried
-set stages {BUFx4_ASAP7_75t_L 25.0 BUFx12f_ASAP7_75t_L 12.0}
+# The last stage of a tap, taken out again
+proc undelay_tap {stripe} {
+  set block [ord::get_db_block]
+  lassign [dict get $::tap_delays $stripe] stages added
+  set name core_clk_tap_delay_${stripe}_[expr {$stages - 1}]
+  set stage [$block findInst $name]
+  set tap [$block findInst core_clk_tap_$stripe]
+  set before [pin_arrival core_clk_tap_$stripe/A slow]
+  set input [[$stage findITerm A] getNet]
+  set delayed [[$stage findITerm Y] getNet]
+  unset_dont_touch [get_cells [list core_clk_tap_$stripe $name]]
+  [$tap findITerm A] connect $input
+  set_dont_touch [get_cells core_clk_tap_$stripe]
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $delayed
+  estimate_parasitics -placement
+  dict set ::tap_delays $stripe [list [expr {$stages - 1}] [expr {$added + [pin_arrival core_clk_tap_$stripe/A slow] - $before}]]
+}
+
+# A full stage is a BUFx4 of about 25 ps, and where that passes the aim a
+# short stage, a BUFx12f of about 12 ps. A stage is measured once it is in,
+# and taken out again if the stripe's latest register passes the aim.
+set stages {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set stage_delay 25.0
 foreach lane {0 1 2 3} {
   while {$offset - [bank_leads $plans $lane] >= 5.0} {
-    lassign [dict get [stripe_arrivals $core_registers] $lane] low high late
-    set chosen ""
-    foreach {master delay} $stages {
-      if {$late + 1.05 * $delay <= $::env(CLOCK_INSERTION_AIM)} {
-        set chosen $master
+    set added 0
+    foreach master $stages {
+      delay_tap $lane $master
+      lassign [dict get [stripe_arrivals $core_registers] $lane] low high late
+      if {$late <= $::env(CLOCK_INSERTION_AIM)} {
+        set added 1
         break
       }
+      undelay_tap $lane
     }
-    if {$chosen == ""} {
+    if {!$added} {
       break
     }
-    delay_tap $lane $chosen
   }
 }
 
@@ -184,9 +205,121 @@ foreach name {core_clk_head core_clk_spine core_clk_centre core_clk_pair_south c
   utl::info FLW 995 [format "%s output at %.1f ps slow, %.1f ps fast" $name [pin_arrival $name/Y slow] [pin_arrival $name/Y fast]]
 }
 
-# Pad buffers ahead of each gate trim what the taps left over. A pad is
-# about 20 ps at SS, so one that takes the lead further from the offset than
-# it was is taken out again.
+# Lanes whose banks lead by too little
+# The centre node's wires to the outer lanes' bank buffers are the longest,
+# so those banks lead by least, and their taps cannot be delayed further
+# within the insertion aim. Such a lane's bank buffers take the spine
+# repeater's output instead, one trunk stage ahead of the centre node,
+# and the lead is brought back near the offset. A wire is as slow at FF as
+# at SS, while cells speed up, so the long wire from the spine to a far lane
+# leaves its banks less lead at FF than a near lane's. A lane within
+# BANK_SPINE_REACH of the spine repeater is trimmed by LVT delay stages
+# beside its bank buffers until its lead at FF is down to the far lanes',
+# as each macro's skew to its registers asks. A far lane is trimmed by the
+# pads below alone: stages beside its buffers or spread along its wire, or
+# repeaters on it, left it less lead at FF still.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spine_net [[$centre findITerm A] getNet]
+set short_lanes {}
+foreach lane {0 1 2 3} {
+  if {$offset - [bank_leads $plans $lane] >= 5.0} {
+    lappend short_lanes $lane
+  }
+}
+set far_leads {}
+foreach pass {far near} {
+  foreach lane $short_lanes {
+    set buffers [lmap side {west east} { $block findInst bank_clock_${lane}_$side }]
+    set stage_x [expr {[tcl::mathop::+ {*}[lmap buffer $buffers { lindex [$buffer getLocation] 0 }]] / 2}]
+    set stage_y [expr {[tcl::mathop::+ {*}[lmap buffer $buffers { lindex [$buffer getLocation] 1 }]] / 2}]
+    lassign [[$block findInst core_clk_spine] getLocation] spine_x spine_y
+    set near [expr {abs($stage_x - $spine_x) + abs($stage_y - $spine_y) <= [dbu $::env(BANK_SPINE_REACH)]}]
+    if {($pass == "near") != $near} {
+      continue
+    }
+    foreach buffer $buffers {
+      unset_dont_touch [get_cells [$buffer getName]]
+      [$buffer findITerm A] connect $spine_net
+    }
+    estimate_parasitics -placement
+    # The delay stages stand between the lane's two bank buffers
+    set stages 0
+    set source $spine_net
+    set chain {}
+
+    # A near lane's delay stages bring its lead at FF down to the far lanes'
+    # least, while its lead at SS stays above BANK_OFFSET_LEAST
+    if {[llength $far_leads]} {
+      set aim [tcl::mathfunc::min {*}$far_leads]
+    } else {
+      set aim [bank_leads $plans $lane fast]
+    }
+    set least $::env(BANK_OFFSET_LEAST)
+    while {$near && [bank_leads $plans $lane fast] - $aim >= 5.0 && [bank_leads $plans $lane] > $least} {
+      set before [bank_leads $plans $lane fast]
+      set best ""
+      foreach master {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+        set name bank_clock_${lane}_delay_$stages
+        set stage [odb::dbInst_create $block [$db findMaster $master] $name]
+        $stage setLocation $stage_x [expr {$stage_y + $stages * $row_height}]
+        $stage setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block ${name}_output]
+        $delayed setSigType CLOCK
+        [$stage findITerm A] connect $source
+        [$stage findITerm Y] connect $delayed
+        foreach buffer $buffers {
+          [$buffer findITerm A] connect $delayed
+        }
+        global_connect
+        estimate_parasitics -placement
+        set lead [bank_leads $plans $lane fast]
+        if {[bank_leads $plans $lane] >= $least && abs($lead - $aim) < abs($before - $aim) &&
+            ($best == "" || abs($lead - $aim) < abs([lindex $best 1] - $aim))} {
+          set best [list $master $lead]
+        }
+        foreach buffer $buffers {
+          [$buffer findITerm A] connect $source
+        }
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $delayed
+      }
+      if {$best == ""} {
+        break
+      }
+      set name bank_clock_${lane}_delay_$stages
+      set stage [odb::dbInst_create $block [$db findMaster [lindex $best 0]] $name]
+      $stage setLocation $stage_x [expr {$stage_y + $stages * $row_height}]
+      $stage setPlacementStatus PLACED
+      lappend chain $stage
+      set delayed [odb::dbNet_create $block ${name}_output]
+      $delayed setSigType CLOCK
+      [$stage findITerm A] connect $source
+      [$stage findITerm Y] connect $delayed
+      foreach buffer $buffers {
+        [$buffer findITerm A] connect $delayed
+      }
+      global_connect
+      estimate_parasitics -placement
+      set source $delayed
+      incr stages
+    }
+    foreach inst [concat $buffers $chain] {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    if {!$near} {
+      lappend far_leads [bank_leads $plans $lane fast]
+    }
+    utl::info FLW 976 [format "lane %d banks on the spine behind %d delay stages, lead %.1f ps at the slow corner and %.1f ps at the fast one" \
+      $lane $stages [bank_leads $plans $lane] [bank_leads $plans $lane fast]]
+  }
+}
+
+# Pad buffers ahead of each gate trim what the taps left over, while they
+# bring the lead nearer the offset. The pad is a weak RVT buffer: its delay
+# shrinks more from SS to FF than that of the LVT trunk, so it takes less of
+# the lead at FF, where hold into the macros is judged. Stronger pads left
+# lane 0's banks 5 ps less lead at FF for the same lead at SS.
+set pad_masters {BUFx2_ASAP7_75t_R}
 proc remove_pad {name} {
   set block [ord::get_db_block]
   set pad [$block findInst $name]
@@ -209,17 +342,26 @@ foreach plan $plans {
   lassign [$gate getLocation] x y
   set early [expr {[mean_arrival $registers slow] - [pin_arrival $macro_pin slow]}]
   while {$early - $offset >= 5.0} {
-    set pad [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $clock_pin \
+    set best ""
+    foreach master $pad_masters {
+      set pad [insert_buffer -buffer_cell $master -load_pins $clock_pin \
+        -location [list [um $x] [um $y]] -buffer_name bank_clock_pad -net_name bank_clock_padded]
+      estimate_parasitics -placement
+      set padded [expr {[mean_arrival $registers slow] - [pin_arrival $macro_pin slow]}]
+      remove_pad [get_full_name $pad]
+      if {abs($padded - $offset) < abs($early - $offset) && ($best == "" || abs($padded - $offset) < [lindex $best 1])} {
+        set best [list $master $padded]
+      }
+    }
+    estimate_parasitics -placement
+    if {$best == ""} {
+      break
+    }
+    set pad [insert_buffer -buffer_cell [lindex $best 0] -load_pins $clock_pin \
       -location [list [um $x] [um $y]] -buffer_name bank_clock_pad -net_name bank_clock_padded]
     set_dont_touch $pad
     estimate_parasitics -placement
-    set padded [expr {[mean_arrival $registers slow] - [pin_arrival $macro_pin slow]}]
-    if {abs($padded - $offset) >= abs($early - $offset)} {
-      remove_pad [get_full_name $pad]
-      estimate_parasitics -placement
-      break
-    }
-    set early $padded
+    set early [expr {[mean_arrival $registers slow] - [pin_arrival $macro_pin slow]}]
     incr pads
   }
   utl::info FLW 986 [format "%s early by %.1f ps against %d registers" $macro_pin $early [llength $registers]]
@@ -302,6 +444,12 @@ foreach lane {0 1 2 3} {
   utl::info FLW 988 [format "lane %d: %d delay stages ahead of the tree and %d ahead of the partition, registers %.1f ps after the partition's port registers" \
     $lane $stages $pin_stages [expr {-$late}]]
 }
+
+# Scan chains by clock leaf, now that the arrivals are known, and the
+# drivers of their new hops sized
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+repair_design_helper
 
 # Constraints again with the tree: port delays now count from the mean
 # clock arrival. Scan enable loses its case analysis, so that the repairs

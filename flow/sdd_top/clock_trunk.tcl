@@ -31,6 +31,24 @@ if {$bank_gates != 32} {
   utl::error FLW 982 "expected 32 bank clock gates on core_clk, found $bank_gates"
 }
 
+# FIFO row gates
+# Each FIFO row's 65 flops hang on a gate of their own. Behind an ICGx1 the
+# tree builder drew up to three buffer levels, which clocked some rows about
+# 40 ps after others at FF and after the partition's output registers that
+# feed them, so those outputs needed hold cells. A stronger gate drives its
+# row with fewer levels.
+set row_gate_cell [$db findMaster ICGx4_ASAP7_75t_R]
+set row_gates 0
+foreach inst [$block getInsts] {
+  if {[string match {u_fifo[0-3].g_row*.u_gate.u_icg} [$inst getName]]} {
+    $inst swapMaster $row_gate_cell
+    incr row_gates
+  }
+}
+if {$row_gates != 32} {
+  utl::error FLW 978 "expected 32 FIFO row gates, found $row_gates"
+}
+
 # Partitions' clock pins
 # The builder would time a partition by the latest register in its view.
 # The pins leave their lane clocks here and are joined again after the tree

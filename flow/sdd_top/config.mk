@@ -72,6 +72,17 @@ export REPAIR_FREE_PORTS = scan_en
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
+# Global route: the flow's own repairs are left out, and the hook repairs
+# the design rules and setup and recovers power. Hold waits for the routed
+# design (eco.tcl), because the global route's estimate clocked the FIFO
+# rows up to 50 ps later at FF than the routed wires do, and its hold repair
+# put some 300 cells on partition outputs that the routed design did not
+# need. The power recovery sizes down or moves to RVT the cells of paths
+# with slack to spare; the flow's own step for it stops on its power report
+# with two corners.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(flow_level)/global_route.tcl
+
 # Clock trees: the core clock's trunk and taps are built ahead of the
 # builder, and the bank clocks are hung on the trunk after it, early by
 # BANK_OFFSET. Taps are delayed for the bank offset up to an insertion of
@@ -82,5 +93,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_level)/clock_offsets.tcl
 export BANK_OFFSET = 95
-export CLOCK_INSERTION_AIM = 345
+# Distance in um within which a lane's bank buffers count as near the spine
+# repeater, and the least lead at SS to which such a lane may be trimmed
+# (clock_offsets.tcl)
+export BANK_SPINE_REACH = 60
+export BANK_OFFSET_LEAST = 85
+export CLOCK_INSERTION_AIM = 330
 export CLOCK_SKEW_AIM = 40

@@ -112,3 +112,5 @@ foreach pair $::env(SCAN_CHAINS) {
   $scan_out connect $net
   utl::info FLW 981 "chain $index ordered from the north edge: first [[lindex $order 0] getName], last [[lindex $order end] getName]"
 }
+
+source [file join [file dirname [info script]] spare_cells.tcl]
