@@ -13,19 +13,19 @@ sdd_lane,synth_cells,28608
 sdd_lane,timed_endpoints,14134
 sdd_lane,wire_length_um,118032
 sdd_top,bench_symbols_per_cycle,25.0049
-sdd_top,cell_area_um2,3485.73
+sdd_top,cell_area_um2,3304.83
 sdd_top,core_area_um2,54712.2
 sdd_top,die_area_um2,55844.2
-sdd_top,excepted_endpoints,2440
+sdd_top,excepted_endpoints,2456
 sdd_top,exceptions,18
-sdd_top,hold_slack_ns,0.012786
+sdd_top,hold_slack_ns,0.015902
 sdd_top,max_delays_ns,0.941
 sdd_top,period_ns,0.941
-sdd_top,power_mw,189.12
-sdd_top,setup_slack_ns,0.216106
-sdd_top,synth_cells,13283
-sdd_top,timed_endpoints,27346
-sdd_top,wire_length_um,167630
+sdd_top,power_mw,188.539
+sdd_top,setup_slack_ns,0.043842
+sdd_top,synth_cells,12971
+sdd_top,timed_endpoints,27426
+sdd_top,wire_length_um,177360
 sdd_top_eco1,bench_symbols_per_cycle,25.0049
 sdd_top_eco1,cell_area_um2,3541.57
 sdd_top_eco1,core_area_um2,54712.2
