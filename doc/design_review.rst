@@ -248,6 +248,71 @@ A second review of the fixed plan found five more cases.
        during a transfer), and ``+test=resets +reset=lane`` with staged values
        left uncommitted
 
+Review of the top's second implementation
+==========================================
+
+The top of release 1.3 was implemented again with lane erasure in its
+sources. Its review found three faults of release 1.2, each shown on that
+release's layout or records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - moderate
+     - Scan hops across gated leaves. The chains were stitched by place after
+       global placement, before the trees existed. Every FIFO row has its own
+       clock gate, so a chain went from row to row and from leaf to leaf, and
+       a hop onto a leaf that the tree clocked later needed delay for hold at
+       FF in shift mode. Release 1.2 carried 2,780 hold cells (5.65% of the
+       top's cell area), 1,844 of them on hops between FIFO storage flops.
+     - The chains are ordered again once the trees stand: leaf by leaf, from
+       the latest clock arrival at FF to the earliest, so a hop between
+       leaves lands on an earlier clock, and by the nearest flop within a
+       leaf. The leaf nearest to ``scan_out`` goes last. Each chain keeps its
+       flops, ports, domain and length.
+     - the own hold-buffer check with its 2.0% target (382 cells, 0.74%),
+       sign-off's hold check at FF in both modes, and the scan shift
+       simulation through every chain (run 16)
+   * - T2
+     - moderate
+     - Bank lead judged on a mean. The check bounded the group's mean lead at
+       FF (38.4 ps), while the four lane 3 banks led their registers by only
+       29.6 to 30.0 ps each against the 30 ps of the plan (run 12). Their
+       clocks came from the centre node over the longest wires, and their
+       registers' taps could not be delayed further within the insertion
+       aim.
+     - Each of the 32 bank clock pins is judged on its own. A lane whose banks
+       lead by too little takes its bank clock from the spine repeater, one
+       trunk stage earlier, trimmed by delay stages or pads. Lanes 1 to 3 now
+       lead by 35.2 ps or more. Lane 0's banks, at the end of the longest bank
+       clock wires, still lead by only 24.6 to 26.2 ps after nine trial builds,
+       and stand open in the pending list.
+     - the own offset check on every bank clock pin at FF (run 16), and the
+       trial builds of run 15
+   * - T3
+     - moderate
+     - An ECO kept beside the sources. Release 1.2 held lane erasure only as
+       patches applied to a copy, so the sources, the testbench and the
+       mutants of the top were those without the ``ERASE`` register, and a
+       respin from the sources would have lost it. Once the patches are taken
+       in, the ECO stage applies them a second time and fails.
+     - The patches are applied to ``rtl/``, ``model/`` and ``tb/``, and the
+       ECO stage, its configuration, own checks and lockstep comparison leave
+       the build. The partition's bench list names the two new modules, and
+       the erase crossing is in the top's configuration. Release 1.2 is
+       rebuilt from its own commit.
+     - sign-off's lock check against the locked testbench after ECO 1, and
+       the bench, coverage and mutants drawn over the whole top in CI (27 of
+       30 and 16 of 20 caught)
+
+
 Known limit
 ===========
 

@@ -460,12 +460,22 @@ hangs on the centre node. The banks thus branch off one stage ahead of the
 pair nodes, and that stage, the taps and the leaf trees give most of the
 offset. Where a lane's banks still lead by less than ``BANK_OFFSET`` (95 ps)
 less 5 ps, its stripe's tap is delayed by a ``BUFx4`` stage of about 25 ps,
-or a ``BUFx12f`` stage of about 17 ps where the full stage would take the
-stripe's latest register past 345 ps before routing. The other stripes'
-taps are then delayed towards the latest one, until ``core_clk`` is within
-40 ps. A pad buffer ahead of a gate trims a bank that leads by 100 ps or
-more, and is taken out again where it would take the lead further from the
-offset, since one pad is about 20 ps.
+or a ``BUFx12f`` stage where the full stage takes the stripe's latest
+register past 330 ps before routing; a stage that passes it is taken out
+again. The other stripes' taps are then delayed towards the latest one,
+until ``core_clk`` is within 40 ps.
+
+A lane whose banks still lead by too little takes its bank clock from the
+spine repeater instead, one trunk stage earlier. A lane whose bank buffers
+stand within 60 um of the repeater (lanes 2 and 3 in release 1.3) is then
+trimmed by ``BUFx4`` or ``BUFx12f`` stages beside its buffers, until its
+lead at FF is down to that of the far lanes, so that each macro stays within
+15 ps of the group against its own registers. A far lane (lanes 0 and 1) is
+trimmed only by a weak RVT pad ahead of each gate, where the lead at SS is
+over 100 ps, since the pad's delay shrinks more from SS to FF than the LVT
+trunk's. Stages spread along a far lane's wire, repeaters on it, a
+double-width spine net or the centre node as its source all left lane 0 with
+less lead at FF (run record *Top implemented again for release 1.3*).
 
 The insertion limit binds the register side. The trunk down to the centre
 node is common to both sides and takes about 120 ps at SS, the pair node,
@@ -505,46 +515,63 @@ come out a few picoseconds apart.
      - Target
      - Chained trunk
      - Trunk of equal depth
+     - Release 1.3 (run 16)
    * - ``core_clk`` insertion
      - 350 ps
      - 323.9 ps
      - 319.8 ps
+     - 325.4 ps
    * - ``core_clk`` skew, SS and FF
      - 80 ps
      - 36.5 and 32.3 ps
      - 8.3 and 8.0 ps
+     - 22.2 and 15.0 ps
    * - bank lead at SS, lanes 0 and 3
      - 80 to 100 ps
      - 71.9 to 76.2 ps (lane 0)
      - 79.5 to 85.1 ps
+     - 94.8 to 98.4 ps (lane 0), 66.5 to 74.9 ps (lane 3)
    * - bank lead at SS, lanes 1 and 2
      - 80 to 100 ps
      - 78.9 to 102.7 ps
      - 90.0 to 101.1 ps
+     - 93.5 to 99.6 ps (lane 1), 69.3 to 71.9 ps (lane 2)
    * - bank lead at FF after derates
      - at least 30 ps
      - 23.7 ps (lane 0)
      - 28.7 ps (lane 3), 39.4 ps or more in lanes 1 and 2
+     - 32.7 ps or more
    * - spread of a macro's input registers at FF
      - 15 ps
      - 26.4 ps at ``u_bank1`` ``rclk``
      - 6.6 ps or less
+     - 8.5 ps or less
    * - lane clock insertion, port to every register
      - 595 ps
      - 387.0 to 404.8 ps
      - 386.9 to 404.7 ps
+     - 386.8 to 414.5 ps
    * - lane clock skew
      - 100 ps
      - 12.5 to 29.6 ps
      - 12.2 to 29.9 ps
+     - 9.3 to 17.6 ps
    * - hold buffers
      - under 10% of the cell area
      - 5.75%
      - 5.6%
+     - 0.73%
 
-The outer lanes' banks still lead by less than 30 ps at the fast corner, and
-one pin of each of the outer and the inner lanes falls 0.5 ps and 1.1 ps
-outside the band at SS. The spread at ``u_bank1`` came from one of its read
+In the trunk of equal depth the outer lanes' banks still led by less than
+30 ps at the fast corner, and one pin of each of the outer and the inner
+lanes fell 0.5 ps and 1.1 ps outside the band at SS. In release 1.3 every
+bank leads its own input registers by 32.7 ps or more at FF with the derates
+on the whole path, while lanes 2 and 3 lead by less than 80 ps at SS, having
+been trimmed for their lead at FF. Against all of the clock's registers, as
+the own offset check measures it, lane 0's banks lead by only 24.6 to 26.2 ps
+at FF after derates below the common pin, since lane 0's input registers
+hang on a tap that is delayed for them and the clock's registers arrive
+earlier on average. The spread at ``u_bank1`` came from one of its read
 address registers, which stood north of the stripe boundary and hung on
 stripe 1's tap, 25 ps earlier than its neighbours. It is gone now that every
 input register of a bank hangs on its lane's tap.

@@ -37,9 +37,19 @@ numbers them.
      - *Clean sign-off of release 1.2*
      - the released levels again, unchanged, and the top after ECO 1 with its
        views
+   * - 15
+     - *Top implemented again for release 1.3*
+     - the trial builds of the top behind release 1.3's scripts
+   * - 16
+     - *Clean sign-off of release 1.3*
+     - sign-off of both levels, the target checks and the flow's clock report
+       on the layouts of release 1.3, and its views
 
-The block is signed off as release 1.1. Both levels gave SIGNOFF PASS in run
-12, and every target check passed.
+These notes describe release 1.3, whose top holds lane erasure in its
+sources. Both levels gave SIGNOFF PASS in run 16, and every target check
+passed but the lead of lane 0's banks at FF (see Scheduled offsets), so the
+signed-off release remains 1.2 (run 14), whose ports, pins and outline
+release 1.3 keeps.
 
 
 Outline and layers
@@ -95,7 +105,8 @@ Pins
 ====
 
 Every signal pin stands on a routing track of its edge's layer, at least two
-tracks from its neighbours. The positions below are those of run 12's layout.
+tracks from its neighbours. The positions below are those of release 1.2's
+layout, which sign-off's frozen check holds release 1.3 to (run 16).
 
 .. list-table::
    :header-rows: 1
@@ -248,17 +259,18 @@ at the feed points, and 3 mW for each bank.
      - 11
    * - ``sdd_top``
      - 2.5%
-     - 1.242% (8.69 mV, at ``u_bank11.u_ram``)
-     - 0.786% (5.50 mV, at ``u_bank9.u_ram``)
-     - 11
+     - 1.241% (8.69 mV, at ``u_bank11.u_ram``)
+     - 0.799% (5.59 mV, beside ``bank_clock_3_west``)
+     - 16
    * - Both, added net by net
      - 3%
-     - 1.459%
-     - 1.020%
-     - 11
+     - 1.458%
+     - 1.033%
+     - 11, 16
 
-The block draws 189.2 mW in the workload at the typical corner (run 12), of
-which each partition takes 15.8 mW (run 12).
+The block draws 188.5 mW in the workload at the typical corner (run 16), of
+which each partition takes 15.8 mW (run 11). *Workload power of the top*
+breaks the figure down.
 
 
 Clocks
@@ -299,7 +311,7 @@ uncertainty and the setup uncertainties listed under `Port timing`_.
 Insertion and skew
 ------------------
 
-The target checks of run 12 time the top flat, with each partition's netlist
+The target checks of run 16 time the top flat, with each partition's netlist
 and parasitics under its instance, at the slow corner. Insertion is the latest
 arrival over every sink of the clock, the late decision registers included,
 and skew is the spread of the registers outside the offset groups.
@@ -313,29 +325,29 @@ and skew is the spread of the registers outside the offset groups.
      - Skew at SS (ps)
      - Limit
    * - ``core_clk``
-     - 340.7
+     - 343.0
      - 350
-     - 10.6
+     - 22.3
      - 80
    * - ``lane_clk0``
-     - 405.9
+     - 407.4
      - 595
-     - 19.0
+     - 18.1
      - 100
    * - ``lane_clk1``
-     - 415.0
+     - 405.8
      - 595
-     - 20.0
+     - 18.1
      - 100
    * - ``lane_clk2``
-     - 423.9
+     - 434.4
      - 595
-     - 34.1
+     - 19.5
      - 100
    * - ``lane_clk3``
-     - 424.6
+     - 412.1
      - 595
-     - 37.2
+     - 26.9
      - 100
 
 The latest lane clock sink is a decision register in each partition, and the
@@ -352,14 +364,14 @@ clock:
      - Insertion SS / FF (ps)
      - Skew SS / FF (ps)
    * - ``core_clk``
-     - 319.8 / 205.4
-     - 8.3 / 8.0
+     - 325.4 / 214.1
+     - 22.2 / 15.0
    * - ``lane_clk0`` to ``lane_clk3``
-     - 386.9 to 404.7 / 211.0 to 218.1
-     - 12.2 to 29.9 / 6.7 to 17.6
+     - 386.8 to 414.5 / 210.9 to 226.8
+     - 9.3 to 17.6 / 9.8 to 15.9
    * - ``ring_clk``
-     - 211.4 / 123.0
-     - 5.1 / 6.2
+     - 197.8 / 108.1
+     - 3.5 / 3.9
 
 What the chip's tree balances
 -----------------------------
@@ -370,7 +382,7 @@ therefore deliver each clock to the block's port early by that mean arrival,
 so that the block's registers stand level with the chip's registers on the
 other side of each port. The latest arrival in the table above is not the
 figure to balance against, because no budget counts from it. Sign-off gave
-these means in run 12, the same in both modes, with the spread of the port
+these means in run 16, the same in both modes, with the spread of the port
 registers around the mean at SS.
 
 .. list-table::
@@ -382,35 +394,35 @@ registers around the mean at SS.
      - FF (ps)
      - Port registers from the mean, SS (ps)
    * - ``core_clk``
-     - 311.4
-     - 239.1
-     - 198.8
-     - 4.2 (limit 47.05)
+     - 308.8
+     - 240.8
+     - 202.9
+     - 11.1 (limit 47.05)
    * - ``lane_clk0``
-     - 266.2
-     - 185.3
-     - 139.5
-     - 9.3 (limit 53.5)
+     - 262.2
+     - 185.0
+     - 141.4
+     - 7.1 (limit 53.5)
    * - ``lane_clk1``
-     - 282.9
-     - 202.7
-     - 157.1
-     - 6.0 (limit 53.5)
-   * - ``lane_clk2``
-     - 265.0
-     - 189.7
-     - 146.9
-     - 8.6 (limit 53.5)
-   * - ``lane_clk3``
-     - 262.6
-     - 188.5
+     - 272.9
+     - 191.4
      - 146.1
-     - 8.3 (limit 53.5)
+     - 7.4 (limit 53.5)
+   * - ``lane_clk2``
+     - 300.8
+     - 216.3
+     - 168.0
+     - 12.9 (limit 53.5)
+   * - ``lane_clk3``
+     - 261.5
+     - 188.6
+     - 147.3
+     - 8.1 (limit 53.5)
    * - ``ring_clk``
-     - 204.3
-     - 150.2
-     - 118.8
-     - 4.7 (limit 500)
+     - 194.7
+     - 137.9
+     - 106.0
+     - 3.8 (limit 500)
 
 Scheduled offsets
 -----------------
@@ -422,7 +434,7 @@ registers of each partition run late, to give the path-metric compare its
 subtraction. Both offsets are built after the tree, and a flow that rebuilt
 the block's trees flat would balance them away, so the chip must take the
 block's trees as they are. *Scheduled clock offsets* is the hand-off table,
-and these are its figures from run 12. The bank clocks' read paths, out of
+and these are its figures from run 16. The bank clocks' read paths, out of
 the macros through the bank select, gain the offset, and their write paths,
 into the macros, spend it.
 
@@ -436,26 +448,34 @@ into the macros, spend it.
      - Hold slack left at FF (ps)
    * - bank clocks, read paths
      - early, 80 to 100 ps at SS and at least 30 ps at FF after derates
-     - -90.4
-     - -54.4
-     - 132.5
+     - -85.3
+     - -55.9
+     - 130.9
    * - bank clocks, write paths
      - as above
-     - -90.5
-     - -54.4, and a lead of 38.4 after derates below the common clock pin
-     - 17.5
+     - -85.4
+     - -56.0, and at each pin a lead of 35.2 ps or more after derates
+       below the common clock pin, but 24.6 to 26.2 ps for lane 0's banks
+     - 21.5
    * - decision registers
      - late, 60 to 100 ps, never over 120 ps
-     - +93.1 to +99.0
-     - +45.8 to +48.8
+     - +93.2 to +96.8
+     - +46.0 to +48.2
      - 18.9
 
-The bank lead at FF after derates is taken as a hold check sees it: the
-derates act only below the last pin that a bank's clock path shares with a
-register's (the centre node of the core trunk), since the timer removes the
-pessimism of the shared part. Over the whole clock path it would be 28.1 ps.
-The lane 3 banks, at the end of the longest bank wires, lead by 29.6 to
-30.0 ps each.
+The bank lead at FF after derates is taken pin by pin, as a hold check sees
+it: the derates act only below the last pin that a bank's clock path shares
+with a register's, since the timer removes the pessimism of the shared part.
+The bank clocks come from the core trunk's spine repeater, one stage ahead
+of the registers' centre node. Lane 0's banks, at the end of the longest
+bank clock wires, lead the clock's registers by only 24.6 to 26.2 ps each,
+against the planned 30 ps. Against their own input registers, which hang on
+lane 0's tap, they lead by 33.3 to 35.8 ps even with derates on the whole
+clock path (the flow's clock report), and hold into them is met. Per pin
+against its own input registers, the banks of lanes 2 and 3 lead by 66.5 to
+74.9 ps at SS, below the plan's 80 ps, since they were trimmed to keep their
+lead at FF near the other lanes'. Hold into the macros is met at every
+corner in both modes (sign-off, run 16).
 
 
 Resets
@@ -630,7 +650,7 @@ shift and capture, with time for it to settle.
    * - Chains
      - Clock
      - Ports
-     - Length in flops (run 12)
+     - Length in flops (run 16)
    * - 4N to 4N+3, the chains of partition N
      - ``lane_clkN``
      - west, facing the partition's scan pins
@@ -642,18 +662,69 @@ shift and capture, with time for it to settle.
    * - 20, the core domain
      - ``core_clk``
      - north
-     - 1,733
+     - 1,745
    * - 21, the ring domain
      - ``ring_clk``
      - north
-     - 357
+     - 361
 
 The scan flop of the kit has an inverted output only, so every chain inverts
-at each flop and a chain of odd length returns its input inverted. In run 12 a
+at each flop and a chain of odd length returns its input inverted. In run 16 a
 shift simulation of the final netlists saw the first bit of every chain after
 exactly its length and 64 bits right after it, without timing. The ``shift``
-mode had +297.9 ps of setup slack at SS and +15.1 ps of hold slack at FF in
-sign-off (run 12).
+mode had +236.9 ps of setup slack at SS and +15.9 ps of hold slack at FF in
+sign-off (run 16).
+
+The top's chains are ordered once the clock trees stand: each takes its
+flops leaf by leaf, from the leaf that the tree clocks latest at FF to the
+earliest, and the leaf nearest to its ``scan_out`` last. A chain's order of
+flops therefore follows the clock tree and not the place, and it changes
+whenever the top's trees are built again, as the chip's patterns must.
+
+
+Spare cells
+===========
+
+The top carries spare cells for metal-only changes. Each of the 20 regions
+below has one group of 16 cells, placed at the mean place of the region's
+registers: a tie cell (``TIELOx1``) whose output holds every input of the
+group low, three ``INVx2``, two ``BUFx2``, three ``NAND2x1``, two ``NOR2x1``,
+one each of ``XOR2x1``, ``AOI21x1``, ``OAI21x1`` and ``AOI22x1``, and one scan
+flop ``SDFHx1``. The kit has no two-input multiplexer, so an ``AOI22`` with a
+spare inverter stands in for one. Every output is open. The logic spares are
+kept from the repairs. The spare flop is clocked by its region's clock, so
+that the tree reaches it, with its data, scan input and scan enable tied low.
+It is on no scan chain. An ECO that uses a spare flop must connect it to a
+chain if it is to be tested.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Group names
+     - Flop's clock
+   * - FIFO of lane N
+     - ``spare_fifoN_*``
+     - ``lane_clkN``
+   * - Write crossbar of lane N
+     - ``spare_write_xbarN_*``
+     - ``core_clk``
+   * - Bank input registers of lane N
+     - ``spare_bank_inputsN_*``
+     - ``core_clk``
+   * - Read crossbar of lane N
+     - ``spare_read_xbarN_*``
+     - ``core_clk``
+   * - Frame sequencer, two groups 1.6 um south and north of its mean place
+     - ``spare_sequencer_south_*``, ``spare_sequencer_north_*``
+     - ``core_clk``
+   * - Ring node, two groups 3 um west and east of its mean place
+     - ``spare_ring_west_*``, ``spare_ring_east_*``
+     - ``ring_clk``
+
+The 320 cells take 34.4 um2, 1.05% of the top's standard-cell area (run 16). They are counted apart from the logic and the hold
+buffers in the hold-buffer check. A cell's place is in the final DEF under
+its name, for example ``spare_fifo2_nand2_1``.
 
 
 Register ring
@@ -771,10 +842,14 @@ offsets and the drop must be taken again.
 Open items
 ==========
 
-Nothing is open. Both levels gave SIGNOFF PASS in run 12, with +229.9 ps of
-setup slack at SS and +15.1 ps of hold slack at FF over both modes at the
-top, and every target check passed. Three of the top's 30 drawn mutants
-survive sign-off's mutant check, which passes at 90%. Each changes no output
-with legal inputs by a reading of the RTL, not by proof (run 10). Every clock
-figure in these notes is that of run 12, and must be taken again after any
-change to the clock trees.
+Both levels gave SIGNOFF PASS in run 16, with +43.8 ps of setup slack at SS
+and +15.9 ps of hold slack at FF over both modes at the top. Two own items
+stand open in ``signoff/pending``. Lane 0's banks lead the core clock's
+registers by 24.6 to 26.2 ps at FF after derates, against the planned 30 ps
+(see Scheduled offsets), and the top's own workload power is 77.2 mW against
+the aim of 70.0 mW. Release 1.3 is therefore not signed off, and release 1.2
+remains the signed-off one. Two of the top's 30 drawn mutants and four of its
+20 control mutants survive sign-off's mutant check, which passes at 93.3% and
+80%. Each changes no output with legal inputs by a reading of the RTL, not by
+proof. Every clock figure in these notes is that of run 16, and must be taken
+again after any change to the clock trees.

@@ -515,8 +515,8 @@ counts answer with the value sampled in the cycle of the access.
      - ``ERASE`` (added by ECO 1)
      - RW
      - 0x0000
-     - [3:0] erase the LLRs of lane 0 to 3, see Lane erasure below. Only the
-       top after ECO 1 has it; the released top reads 0 here.
+     - [3:0] erase the LLRs of lane 0 to 3, see Lane erasure below. Releases
+       1.1 and earlier read 0 here.
    * - 0x10 to 0x13
      - ``LEVEL0`` to ``LEVEL3``
      - RW
@@ -848,7 +848,6 @@ Structure
   synchronizer output directly, and the register holds it for the rest of
   the frame.
 
-The 16 new registers are scan flops. The 12 of the core domain join the end
-of scan chain 20, and the 4 of the ring domain the end of chain 21, so those
-chains are 12 and 4 flops longer after ECO 1. No chain ends on a
+The 16 new registers are scan flops, 12 on scan chain 20 and 4 on chain 21,
+which are 12 and 4 flops longer than in release 1.1. No chain ends on a
 synchronizer's first stage.

@@ -119,8 +119,8 @@ Limits
    * - Group share of the clock's sinks times its offset
      - under 15 ps at SS and FF
      - *Specification*, Scheduled clock offsets
-   * - Bank clocks ahead of the core registers at FF, after derates below
-       the common clock pin
+   * - Each bank clock pin ahead of the core registers at FF, after derates
+       below the common clock pin
      - at least 30 ps
      - *Specification*, Scheduled clock offsets
    * - The bank lead of one macro's worst hold path, own figure against the
@@ -133,6 +133,9 @@ Limits
    * - Hold-buffer area
      - under 8% (partition), 10% (top)
      - *Specification*, Sizes and sign-off levels
+   * - Hold-buffer area of the top
+     - at most 2.0%
+     - the project's own target, once the chains follow the clock leaves
    * - Static drop of the top plus the partition, each supply net
      - at most 3%
      - *Specification*, Layers and supply
@@ -184,8 +187,9 @@ logic (everything else, clock buffers and tie cells included).
   router's hold repair gives every buffer or delay cell it adds. No other step
   uses that name: the offset delays are ``offset_delay_N`` and setup repair's
   buffers ``rebufferN``. Their area is taken against the area of
-  all logic instances of the level. A ``hold`` instance that is not a buffer
-  or delay cell is printed as a note.
+  all logic instances of the level but the spare cells, which are named
+  ``spare_`` and counted apart in a note. A ``hold`` instance that is not a
+  buffer or delay cell is printed as a note.
 
 Clock figures
 -------------
@@ -220,8 +224,8 @@ the late arrival of the clock's rising edge. Clock gates are no sinks.
   last pin that their two clock paths share. That last term is the credit
   that the timer's clock reconvergence pessimism removal gives every check
   between them, so the derates act only below the common pin. A pin's lead is
-  the mean over the core registers, and the group's lead is the mean over its
-  32 pins. The script traces each sink's clock path back to the port through
+  the mean over the core registers, and each of the 32 pins is judged on its
+  own. The mean over the pins is printed as a note. The script traces each sink's clock path back to the port through
   buffers, inverters and clock gates to find the common pin, and also prints
   the figure with derates on the whole path, which ignores the credit.
 * For each register file, every register that feeds an input checked against
@@ -338,6 +342,11 @@ the items that must fail and some that must pass.
      - utilization, SLVT share, hold buffers
      - a 6 x 3 um partition at 22% with 10 SLVT inverters among 17 logic
        cells and 3 ``hold`` buffers
+   * - ``hold_top_bad``
+     - hold buffers
+     - a top of 40 inverters with one ``hold`` buffer (4.0%, between the own
+       target of 2.0% and the limit of 10%) and two spare cells, which are
+       not counted
    * - ``clock_bad``
      - insertion, skew, offsets, flat timing
      - a 30-buffer ``core_clk`` trunk ahead of most core registers, a

@@ -665,10 +665,12 @@ the middle of each chain, so a chain crosses the offset only twice.
 The top has 22 chains: the sixteen partition chains, one for the top's part of
 each lane domain, one for the core and one for the ring. Each lane's chains
 enter and leave beside that lane on the west edge, and the core and ring chains
-on the north edge. The core and ring chains are ordered down along the west
-half of their flops and back up along the east half, so that they start and
-end near the north edge (run record *Top through placement around the routed
-partition*).
+on the north edge. The top's chains are stitched by place after global
+placement, and ordered again once the clock trees stand: leaf by leaf, from
+the leaf that the tree clocks latest at FF to the earliest, so that a hop
+between two gated leaves lands on an earlier clock and needs no delay for
+hold, and with the leaf nearest to the chain's ``scan_out`` last (run record
+*Top implemented again for release 1.3*).
 
 
 Physical design

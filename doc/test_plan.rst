@@ -288,13 +288,12 @@ reads each back with a separate read. It then commits the second set and reads
 must rise once and fall once, which fails when the ring lowers a request
 before it has seen the acknowledge.
 
-Sign-off allows a bench twelve runs, so the top after ECO 1 runs both parts
-in one run, ``+test=erase``, and both ``frame_errors`` parts in one run,
+Sign-off allows a bench twelve runs, so the bench runs both erase parts in
+one run, ``+test=erase``, and both ``frame_errors`` parts in one run,
 ``+test=frame_errors +part=all``. Between the parts every domain is reset and
 started as at the beginning of a run, and the erase checker's record of
-changes starts anew. The single parts still run on their own, and the
-released bench list keeps its two ``frame_errors`` runs. The ``erase`` run
-takes about 2.2 s in Verilator, and the ECO's twelve runs 19.2 s together.
+changes starts anew. The single parts still run on their own. The ``erase`` run
+takes about 2.2 s in Verilator, and the twelve runs 19.2 s together.
 
 Some parts of the design cannot be seen at the ports. The reset value of the
 frame decision register never reaches the bus, because after a core reset

@@ -8,8 +8,12 @@ planned lead at FF. The partition is not built again. These are the trial
 builds of the top (``make final-sdd_top views-sdd_top``, eight threads, a
 few minutes each) that decided the scripts, with the own checks of
 insertion, skew, hold buffers and offsets run on each. The offset check
-used the flow's own extraction for its cross-check here. No sign-off run
-was made on them but for the power of the first.
+used the flow's own extraction for its cross-check here. Sign-off ran on
+the first trial for timing, clocks, electrical rules, power and the frozen
+items, on trial 12 for its power alone, and then whole on trial 12 with
+``--record``, which passed every check but ``levels``: that check read the
+partition's report from before the top's RTL changed, and the clean run 16
+made it again.
 
 Hold cells
 ----------
@@ -80,6 +84,23 @@ as at SS, while the cells of the registers' trunk speed up, so a lead of
 100 to 110 ps at SS leaves about 25 to 30 ps at FF after derates. Trial 12's
 scripts were kept, because they meet every target of the specification, and
 lane 0's lead stands as an own pending item with its best figure.
+
+Faults met on the way
+---------------------
+
+* The power recovery at global route took out the input buffers of
+  ``lane1_valid`` and ``lane1_frame_start`` as unneeded, and sign-off's
+  electrical check failed on the first trial (``port_buffers``). The port
+  buffers are now held while it runs.
+* The spare flops first had their clocks tied low, and the placed design's
+  own check stopped on 20 unclocked registers. They now take their region's
+  clock.
+* Sign-off's frozen check reads no start without a cell, and a start without
+  rows gave the core as the die. The start DEF therefore holds the released
+  die, rows, pins and the 20 hard blocks.
+* A tap stage that measured 30 ps where 25 ps was expected took core_clk's
+  insertion to 357.4 ps in trial 2. A stage is now measured once it is in
+  and taken out again if it passes the aim.
 
 Power
 -----

@@ -30,4 +30,7 @@ Run  Stage reached             WNS        TNS  Hold  Overflow  DRC      Area um2
 14   sign-off PASS (sdd_lane)  +50.0      0    15.6  0         0 / 0    4,112.2
 14   sign-off PASS (sdd_top)   +229.9     0    15.1  0         0 / 0    3,500.7
 14   sign-off PASS (ECO 1)     +215.3     0    15.1  0         0 / 0    3,541.6
+15   sign-off (sdd_top)        +43.8      0    15.9  0         0 / 0    3,304.8
+16   sign-off PASS (sdd_lane)  +50.0      0    15.6  0         0 / 0    4,112.2
+16   sign-off PASS (sdd_top)   +43.8      0    15.9  0         0 / 0    3,304.8
 ===  ========================  =========  ===  ====  ========  =======  =========
