@@ -205,6 +205,45 @@ foreach name {core_clk_head core_clk_spine core_clk_centre core_clk_pair_south c
   utl::info FLW 995 [format "%s output at %.1f ps slow, %.1f ps fast" $name [pin_arrival $name/Y slow] [pin_arrival $name/Y fast]]
 }
 
+# Centre node
+# A feed (below) takes a far lane's bank wire off the spine net, which makes
+# the centre node and every register behind it earlier once routed: in a
+# trial build core_clk's insertion at SS fell from 343.0 to 321.0 ps, while
+# the placement estimate, which sees little of the spine wire's delay, kept
+# the latest register at the aim. The centre node is therefore delayed as a
+# whole by the stages in CLOCK_CENTRE_STAGES, ahead of the bank buffers'
+# moves, so that every register comes later and every bank pin gains that
+# much lead over the clock's registers at both corners. A BUFx4 stage took
+# the routed insertion to 351.4 ps; a BUFx4f stage left 337.9 ps.
+proc delay_centre {master index} {
+  set block [ord::get_db_block]
+  set centre [$block findInst core_clk_centre]
+  lassign [$centre getLocation] x y
+  set name core_clk_centre_delay_$index
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $stage setLocation [expr {$x - [dbu 2.0]}] [expr {$y + $index * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  $stage setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block ${name}_output]
+  $delayed setSigType CLOCK
+  set input [[$centre findITerm A] getNet]
+  unset_dont_touch [get_cells core_clk_centre]
+  [$centre findITerm A] connect $delayed
+  set_dont_touch [get_cells core_clk_centre]
+  [$stage findITerm A] connect $input
+  [$stage findITerm Y] connect $delayed
+  set_dont_touch [get_cells $name]
+  global_connect
+  estimate_parasitics -placement
+  return $stage
+}
+set centre_stages 0
+foreach master $::env(CLOCK_CENTRE_STAGES) {
+  delay_centre $master $centre_stages
+  incr centre_stages
+}
+utl::info FLW 979 [format "centre node behind %d delay stages, output at %.1f ps slow and %.1f ps fast" \
+  $centre_stages [pin_arrival core_clk_centre/Y slow] [pin_arrival core_clk_centre/Y fast]]
+
 # Lanes whose banks lead by too little
 # The centre node's wires to the outer lanes' bank buffers are the longest,
 # so those banks lead by least, and their taps cannot be delayed further
@@ -217,9 +256,43 @@ foreach name {core_clk_head core_clk_spine core_clk_centre core_clk_pair_south c
 # beside its bank buffers until its lead at FF is down to the far lanes',
 # as each macro's skew to its registers asks. A far lane is trimmed by the
 # pads below alone: stages beside its buffers or spread along its wire, or
-# repeaters on it, left it less lead at FF still.
+# repeaters on the shared spine wire, left it less lead at FF still. A lane
+# beyond BANK_FEED_REACH gets a feed of its own instead, and no pads.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set spine_net [[$centre findITerm A] getNet]
+set spine_net [[[$block findInst core_clk_spine] findITerm Y] getNet]
+
+# The spine net's wire is shared with the centre node, and its branch to a
+# far lane is a long RC line as slow at FF as at SS: about 66 ps of lane 0's
+# bank clock path at FF in run 16, against 19 ps for the spine repeater. A
+# feed of its own starts beside the spine repeater, from that repeater's
+# input, and a repeater every BANK_FEED_SPAN turns the wire's delay into cell
+# delay, which speeds up at FF with the registers' trunk.
+proc bank_clock_feed {lane x y} {
+  set block [ord::get_db_block]
+  set spine [$block findInst core_clk_spine]
+  set net [[$spine findITerm A] getNet]
+  lassign [$spine getLocation] spine_x spine_y
+  set length [expr {abs($x - $spine_x) + abs($y - $spine_y)}]
+  set count [expr {int(ceil(double($length) / [dbu $::env(BANK_FEED_SPAN)]))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set name bank_clock_${lane}_feed_$index
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
+    set stage_x [expr {$spine_x + [dbu 3.0] + ($x - $spine_x) * $index / $count}]
+    set stage_y [expr {$spine_y + ($y - $spine_y) * $index / $count}]
+    $stage setLocation $stage_x $stage_y
+    $stage setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_output]
+    $output setSigType CLOCK
+    [$stage findITerm A] connect $net
+    [$stage findITerm Y] connect $output
+    set_dont_touch [get_cells $name]
+    set net $output
+  }
+  global_connect
+  utl::info FLW 977 [format "lane %d bank clocks fed from the spine repeater's input through %d stages over %.1f um" \
+    $lane $count [um $length]]
+  return $net
+}
 set short_lanes {}
 foreach lane {0 1 2 3} {
   if {$offset - [bank_leads $plans $lane] >= 5.0} {
@@ -227,6 +300,7 @@ foreach lane {0 1 2 3} {
   }
 }
 set far_leads {}
+set fed_lanes {}
 foreach pass {far near} {
   foreach lane $short_lanes {
     set buffers [lmap side {west east} { $block findInst bank_clock_${lane}_$side }]
@@ -237,20 +311,29 @@ foreach pass {far near} {
     if {($pass == "near") != $near} {
       continue
     }
+    # A lane beyond BANK_FEED_REACH gets a feed of its own beside the spine
+    # repeater, from that repeater's input, with repeaters along its wire
+    set source $spine_net
+    if {!$near && abs($stage_x - $spine_x) + abs($stage_y - $spine_y) > [dbu $::env(BANK_FEED_REACH)]} {
+      set source [bank_clock_feed $lane $stage_x $stage_y]
+      lappend fed_lanes $lane
+    }
     foreach buffer $buffers {
       unset_dont_touch [get_cells [$buffer getName]]
-      [$buffer findITerm A] connect $spine_net
+      [$buffer findITerm A] connect $source
     }
     estimate_parasitics -placement
     # The delay stages stand between the lane's two bank buffers
     set stages 0
-    set source $spine_net
     set chain {}
 
     # A near lane's delay stages bring its lead at FF down to the far lanes'
-    # least, while its lead at SS stays above BANK_OFFSET_LEAST
+    # least, plus BANK_NEAR_MARGIN, while its lead at SS stays above
+    # BANK_OFFSET_LEAST. Against a fed far lane the estimate puts a near lane
+    # about 20 ps too high: in a trial build lane 2 was trimmed to 11 ps
+    # above lane 0 at placement and came out 8 ps below it once routed.
     if {[llength $far_leads]} {
-      set aim [tcl::mathfunc::min {*}$far_leads]
+      set aim [expr {[tcl::mathfunc::min {*}$far_leads] + $::env(BANK_NEAR_MARGIN)}]
     } else {
       set aim [bank_leads $plans $lane fast]
     }
@@ -341,7 +424,8 @@ foreach plan $plans {
   set clock_pin [get_pins -of_objects [get_cells [$gate getName]] -filter "lib_pin_name == CLK"]
   lassign [$gate getLocation] x y
   set early [expr {[mean_arrival $registers slow] - [pin_arrival $macro_pin slow]}]
-  while {$early - $offset >= 5.0} {
+  regexp {^u_bank(\d+)\.} [$gate getName] -> bank
+  while {[expr {$bank / 4}] ni $fed_lanes && $early - $offset >= 5.0} {
     set best ""
     foreach master $pad_masters {
       set pad [insert_buffer -buffer_cell $master -load_pins $clock_pin \

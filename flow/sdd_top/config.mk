@@ -98,5 +98,14 @@ export BANK_OFFSET = 95
 # (clock_offsets.tcl)
 export BANK_SPINE_REACH = 60
 export BANK_OFFSET_LEAST = 85
+# A far lane's bank clocks get a feed of their own beyond BANK_FEED_REACH um
+# from the spine repeater, with a repeater every BANK_FEED_SPAN um; a near
+# lane is trimmed to BANK_NEAR_MARGIN ps above the far lanes' lead at FF; and
+# the core clock's centre node waits behind the cells of CLOCK_CENTRE_STAGES
+# (clock_offsets.tcl)
+export BANK_FEED_REACH = 150
+export BANK_FEED_SPAN = 120
+export BANK_NEAR_MARGIN = 6
+export CLOCK_CENTRE_STAGES = BUFx4f_ASAP7_75t_L
 export CLOCK_INSERTION_AIM = 330
 export CLOCK_SKEW_AIM = 40
