@@ -18,11 +18,11 @@ sdd_top,core_area_um2,54712.2
 sdd_top,die_area_um2,55844.2
 sdd_top,excepted_endpoints,2456
 sdd_top,exceptions,18
-sdd_top,hold_slack_ns,0.015902
+sdd_top,hold_slack_ns,0.015982
 sdd_top,max_delays_ns,0.941
 sdd_top,period_ns,0.941
 sdd_top,power_mw,188.539
-sdd_top,setup_slack_ns,0.043842
+sdd_top,setup_slack_ns,0.064741
 sdd_top,synth_cells,12971
 sdd_top,timed_endpoints,27426
 sdd_top,wire_length_um,177360
