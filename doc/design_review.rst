@@ -277,9 +277,9 @@ release's layout or records.
        leaves lands on an earlier clock, and by the nearest flop within a
        leaf. The leaf nearest to ``scan_out`` goes last. Each chain keeps its
        flops, ports, domain and length.
-     - the own hold-buffer check with its 2.0% target (382 cells, 0.74%),
+     - the own hold-buffer check with its 2.0% target (402 cells, 0.77%),
        sign-off's hold check at FF in both modes, and the scan shift
-       simulation through every chain (run 16)
+       simulation through every chain (run 17)
    * - T2
      - moderate
      - Bank lead judged on a mean. The check bounded the group's mean lead at
@@ -290,12 +290,15 @@ release's layout or records.
        aim.
      - Each of the 32 bank clock pins is judged on its own. A lane whose banks
        lead by too little takes its bank clock from the spine repeater, one
-       trunk stage earlier, trimmed by delay stages or pads. Lanes 1 to 3 now
-       lead by 35.2 ps or more. Lane 0's banks, at the end of the longest bank
-       clock wires, still lead by only 24.6 to 26.2 ps after nine trial builds,
-       and stand open in the pending list.
-     - the own offset check on every bank clock pin at FF (run 16), and the
-       trial builds of run 15
+       trunk stage earlier, trimmed by delay stages or pads. Lane 0's banks,
+       at the end of the longest bank clock wire, which the centre node's
+       input shared, still led by only 24.6 to 26.2 ps (run 16). They now
+       have a feed of their own from the spine repeater's input with a
+       repeater half way, and the centre node waits behind one stage, so
+       that every register comes later by the insertion that the feed freed.
+       Every pin leads by 30.6 ps or more.
+     - the own offset check on every bank clock pin at FF (run 17), and the
+       trial builds of runs 15 and 17
    * - T3
      - moderate
      - An ECO kept beside the sources. Release 1.2 held lane erasure only as

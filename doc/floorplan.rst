@@ -515,32 +515,32 @@ come out a few picoseconds apart.
      - Target
      - Chained trunk
      - Trunk of equal depth
-     - Release 1.3 (run 16)
+     - Release 1.3 (run 17)
    * - ``core_clk`` insertion
      - 350 ps
      - 323.9 ps
      - 319.8 ps
-     - 325.4 ps
+     - 319.6 ps
    * - ``core_clk`` skew, SS and FF
      - 80 ps
      - 36.5 and 32.3 ps
      - 8.3 and 8.0 ps
-     - 22.2 and 15.0 ps
+     - 22.9 and 15.4 ps
    * - bank lead at SS, lanes 0 and 3
      - 80 to 100 ps
      - 71.9 to 76.2 ps (lane 0)
      - 79.5 to 85.1 ps
-     - 94.8 to 98.4 ps (lane 0), 66.5 to 74.9 ps (lane 3)
+     - 99.9 to 103.5 ps (lane 0), 75.1 to 82.1 ps (lane 3)
    * - bank lead at SS, lanes 1 and 2
      - 80 to 100 ps
      - 78.9 to 102.7 ps
      - 90.0 to 101.1 ps
-     - 93.5 to 99.6 ps (lane 1), 69.3 to 71.9 ps (lane 2)
+     - 88.9 to 92.4 ps (lane 1), 63.6 to 65.4 ps (lane 2)
    * - bank lead at FF after derates
      - at least 30 ps
      - 23.7 ps (lane 0)
      - 28.7 ps (lane 3), 39.4 ps or more in lanes 1 and 2
-     - 32.7 ps or more
+     - 26.6 to 27.6 ps (lane 2), 39.1 ps or more elsewhere
    * - spread of a macro's input registers at FF
      - 15 ps
      - 26.4 ps at ``u_bank1`` ``rclk``
@@ -555,23 +555,25 @@ come out a few picoseconds apart.
      - 100 ps
      - 12.5 to 29.6 ps
      - 12.2 to 29.9 ps
-     - 9.3 to 17.6 ps
+     - 9.6 to 16.5 ps
    * - hold buffers
      - under 10% of the cell area
      - 5.75%
      - 5.6%
-     - 0.73%
+     - 0.77%
 
 In the trunk of equal depth the outer lanes' banks still led by less than
 30 ps at the fast corner, and one pin of each of the outer and the inner
-lanes fell 0.5 ps and 1.1 ps outside the band at SS. In release 1.3 every
-bank leads its own input registers by 32.7 ps or more at FF with the derates
-on the whole path, while lanes 2 and 3 lead by less than 80 ps at SS, having
-been trimmed for their lead at FF. Against all of the clock's registers, as
-the own offset check measures it, lane 0's banks lead by only 24.6 to 26.2 ps
-at FF after derates below the common pin, since lane 0's input registers
-hang on a tap that is delayed for them and the clock's registers arrive
-earlier on average. The spread at ``u_bank1`` came from one of its read
+lanes fell 0.5 ps and 1.1 ps outside the band at SS. In release 1.3 lane
+0's banks take a clock feed of their own from the spine repeater's input,
+and the centre node waits behind one delay stage (run 17). Against all of
+the clock's registers, as the own offset check measures it, every bank then
+leads by 30.6 ps or more at FF after derates below the common pin, where
+lane 0's banks had led by only 24.6 to 26.2 ps in run 16. Against its own
+input registers with the derates on the whole path, as in this table, lane
+2's banks lead by only 26.6 to 27.6 ps at FF, and lanes 2 and 3 lead by less
+than 80 ps at SS, having been trimmed for their lead at FF, while lane 0's
+banks lead by up to 103.5 ps at SS. The spread at ``u_bank1`` came from one of its read
 address registers, which stood north of the stripe boundary and hung on
 stripe 1's tap, 25 ps earlier than its neighbours. It is gone now that every
 input register of a bank hangs on its lane's tap.

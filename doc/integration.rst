@@ -42,14 +42,18 @@ numbers them.
      - the trial builds of the top behind release 1.3's scripts
    * - 16
      - *Clean sign-off of release 1.3*
-     - sign-off of both levels, the target checks and the flow's clock report
-       on the layouts of release 1.3, and its views
+     - sign-off of both levels and the target checks on the first layouts of
+       release 1.3, whose lane 0 banks led by too little at FF
+   * - 17
+     - *Lane 0's bank clock feed, and the clean sign-off of release 1.3*
+     - the trial builds of the bank clock feed, sign-off of both levels, the
+       target checks and the flow's clock report on the layouts of release
+       1.3, and its views
 
 These notes describe release 1.3, whose top holds lane erasure in its
-sources. Both levels gave SIGNOFF PASS in run 16, and every target check
-passed but the lead of lane 0's banks at FF (see Scheduled offsets), so the
-signed-off release remains 1.2 (run 14), whose ports, pins and outline
-release 1.3 keeps.
+sources. Both levels gave SIGNOFF PASS in run 17, also with ``--release``,
+and every target check passed, so release 1.3 is signed off. It keeps the
+ports, pins and outline of release 1.2 (run 14).
 
 
 Outline and layers
@@ -106,7 +110,7 @@ Pins
 
 Every signal pin stands on a routing track of its edge's layer, at least two
 tracks from its neighbours. The positions below are those of release 1.2's
-layout, which sign-off's frozen check holds release 1.3 to (run 16).
+layout, which sign-off's frozen check holds release 1.3 to (run 17).
 
 .. list-table::
    :header-rows: 1
@@ -260,15 +264,15 @@ at the feed points, and 3 mW for each bank.
    * - ``sdd_top``
      - 2.5%
      - 1.241% (8.69 mV, at ``u_bank11.u_ram``)
-     - 0.799% (5.59 mV, beside ``bank_clock_3_west``)
-     - 16
+     - 0.801% (5.61 mV, beside ``bank_clock_3_west``)
+     - 17
    * - Both, added net by net
      - 3%
      - 1.458%
-     - 1.033%
-     - 11, 16
+     - 1.036%
+     - 11, 17
 
-The block draws 188.5 mW in the workload at the typical corner (run 16), of
+The block draws 188.6 mW in the workload at the typical corner (run 17), of
 which each partition takes 15.8 mW (run 11). *Workload power of the top*
 breaks the figure down.
 
@@ -290,9 +294,11 @@ phase relation between them.
      - 1.0625 GHz
      - north, beside the keep-out
      - a trunk of equal depth down the crossbar band (x = 119.96 um): a
-       head buffer under the port, a repeater, a centre node and a pair node
-       for each two stripes, which drives one tap for each lane's stripe,
-       with the tree builder's tree below each tap
+       head buffer under the port, a repeater, a centre node behind one
+       delay stage and a pair node for each two stripes, which drives one
+       tap for each lane's stripe, with the tree builder's tree below each
+       tap; the bank clocks hang on the repeater, lane 0's through a feed of
+       their own from the repeater's input
    * - ``lane_clk0`` to ``lane_clk3``
      - 933.84 MHz
      - west, in the channel north of its partition
@@ -311,7 +317,7 @@ uncertainty and the setup uncertainties listed under `Port timing`_.
 Insertion and skew
 ------------------
 
-The target checks of run 16 time the top flat, with each partition's netlist
+The target checks of run 17 time the top flat, with each partition's netlist
 and parasitics under its instance, at the slow corner. Insertion is the latest
 arrival over every sink of the clock, the late decision registers included,
 and skew is the spread of the registers outside the offset groups.
@@ -325,29 +331,29 @@ and skew is the spread of the registers outside the offset groups.
      - Skew at SS (ps)
      - Limit
    * - ``core_clk``
-     - 343.0
+     - 337.9
      - 350
-     - 22.3
+     - 22.9
      - 80
    * - ``lane_clk0``
      - 407.4
      - 595
-     - 18.1
+     - 18.3
      - 100
    * - ``lane_clk1``
      - 405.8
      - 595
-     - 18.1
+     - 18.6
      - 100
    * - ``lane_clk2``
      - 434.4
      - 595
-     - 19.5
+     - 19.3
      - 100
    * - ``lane_clk3``
      - 412.1
      - 595
-     - 26.9
+     - 25.8
      - 100
 
 The latest lane clock sink is a decision register in each partition, and the
@@ -364,14 +370,14 @@ clock:
      - Insertion SS / FF (ps)
      - Skew SS / FF (ps)
    * - ``core_clk``
-     - 325.4 / 214.1
-     - 22.2 / 15.0
+     - 319.6 / 204.1
+     - 22.9 / 15.4
    * - ``lane_clk0`` to ``lane_clk3``
      - 386.8 to 414.5 / 210.9 to 226.8
-     - 9.3 to 17.6 / 9.8 to 15.9
+     - 9.6 to 16.5 / 9.8 to 15.5
    * - ``ring_clk``
-     - 197.8 / 108.1
-     - 3.5 / 3.9
+     - 197.7 / 108.1
+     - 4.2 / 4.3
 
 What the chip's tree balances
 -----------------------------
@@ -382,7 +388,7 @@ therefore deliver each clock to the block's port early by that mean arrival,
 so that the block's registers stand level with the chip's registers on the
 other side of each port. The latest arrival in the table above is not the
 figure to balance against, because no budget counts from it. Sign-off gave
-these means in run 16, the same in both modes, with the spread of the port
+these means in run 17, the same in both modes, with the spread of the port
 registers around the mean at SS.
 
 .. list-table::
@@ -394,35 +400,35 @@ registers around the mean at SS.
      - FF (ps)
      - Port registers from the mean, SS (ps)
    * - ``core_clk``
-     - 308.8
-     - 240.8
-     - 202.9
-     - 11.1 (limit 47.05)
+     - 303.5
+     - 232.9
+     - 193.2
+     - 11.2 (limit 47.05)
    * - ``lane_clk0``
-     - 262.2
-     - 185.0
-     - 141.4
-     - 7.1 (limit 53.5)
+     - 262.4
+     - 185.1
+     - 141.5
+     - 6.5 (limit 53.5)
    * - ``lane_clk1``
-     - 272.9
-     - 191.4
-     - 146.1
-     - 7.4 (limit 53.5)
+     - 273.6
+     - 191.9
+     - 146.4
+     - 7.3 (limit 53.5)
    * - ``lane_clk2``
-     - 300.8
-     - 216.3
-     - 168.0
-     - 12.9 (limit 53.5)
+     - 299.5
+     - 215.1
+     - 166.9
+     - 12.2 (limit 53.5)
    * - ``lane_clk3``
      - 261.5
-     - 188.6
-     - 147.3
-     - 8.1 (limit 53.5)
+     - 188.5
+     - 147.2
+     - 8.3 (limit 53.5)
    * - ``ring_clk``
-     - 194.7
-     - 137.9
-     - 106.0
-     - 3.8 (limit 500)
+     - 192.5
+     - 136.5
+     - 105.0
+     - 4.2 (limit 500)
 
 Scheduled offsets
 -----------------
@@ -434,7 +440,7 @@ registers of each partition run late, to give the path-metric compare its
 subtraction. Both offsets are built after the tree, and a flow that rebuilt
 the block's trees flat would balance them away, so the chip must take the
 block's trees as they are. *Scheduled clock offsets* is the hand-off table,
-and these are its figures from run 16. The bank clocks' read paths, out of
+and these are its figures from run 17. The bank clocks' read paths, out of
 the macros through the bank select, gain the offset, and their write paths,
 into the macros, spend it.
 
@@ -448,34 +454,37 @@ into the macros, spend it.
      - Hold slack left at FF (ps)
    * - bank clocks, read paths
      - early, 80 to 100 ps at SS and at least 30 ps at FF after derates
-     - -85.3
-     - -55.9
-     - 130.9
+     - -85.6
+     - -55.3
+     - 125.2
    * - bank clocks, write paths
      - as above
-     - -85.4
-     - -56.0, and at each pin a lead of 35.2 ps or more after derates
-       below the common clock pin, but 24.6 to 26.2 ps for lane 0's banks
-     - 21.5
+     - -85.7
+     - -55.4, and at each pin a lead of 30.6 ps or more after derates
+       below the common clock pin
+     - 21.3
    * - decision registers
      - late, 60 to 100 ps, never over 120 ps
-     - +93.2 to +96.8
-     - +46.0 to +48.2
+     - +93.4 to +96.8
+     - +46.1 to +48.2
      - 18.9
 
 The bank lead at FF after derates is taken pin by pin, as a hold check sees
 it: the derates act only below the last pin that a bank's clock path shares
 with a register's, since the timer removes the pessimism of the shared part.
 The bank clocks come from the core trunk's spine repeater, one stage ahead
-of the registers' centre node. Lane 0's banks, at the end of the longest
-bank clock wires, lead the clock's registers by only 24.6 to 26.2 ps each,
-against the planned 30 ps. Against their own input registers, which hang on
-lane 0's tap, they lead by 33.3 to 35.8 ps even with derates on the whole
-clock path (the flow's clock report), and hold into them is met. Per pin
-against its own input registers, the banks of lanes 2 and 3 lead by 66.5 to
-74.9 ps at SS, below the plan's 80 ps, since they were trimmed to keep their
-lead at FF near the other lanes'. Hold into the macros is met at every
-corner in both modes (sign-off, run 16).
+of the registers' centre node, and the centre node waits behind one delay
+stage. Lane 0's banks, at the end of the longest bank clock wire, take a
+feed of their own from the repeater's input with a repeater half way, since
+on the repeater's shared net that wire's delay, as slow at FF as at SS, left
+them only 24.6 ps of lead in run 16. Lane 2's banks now lead the clock's
+registers by least, 30.6 to 31.4 ps, and lane 0's by 31.1 to 31.9 ps.
+Against their own input registers, with derates on the whole clock path (the
+flow's clock report), lane 2's banks lead by only 26.6 to 27.6 ps at FF and
+63.6 to 65.4 ps at SS, and lane 3's by 75.1 to 82.1 ps at SS, below the
+plan's 80 ps, since near lanes are trimmed to keep their lead at FF near the
+far lanes'; lane 0's lead by up to 103.5 ps at SS, above the plan's 100 ps. Hold into the macros is met at every corner in
+both modes (sign-off, run 17).
 
 
 Resets
@@ -650,7 +659,7 @@ shift and capture, with time for it to settle.
    * - Chains
      - Clock
      - Ports
-     - Length in flops (run 16)
+     - Length in flops (run 17)
    * - 4N to 4N+3, the chains of partition N
      - ``lane_clkN``
      - west, facing the partition's scan pins
@@ -669,11 +678,11 @@ shift and capture, with time for it to settle.
      - 361
 
 The scan flop of the kit has an inverted output only, so every chain inverts
-at each flop and a chain of odd length returns its input inverted. In run 16 a
+at each flop and a chain of odd length returns its input inverted. In run 17 a
 shift simulation of the final netlists saw the first bit of every chain after
 exactly its length and 64 bits right after it, without timing. The ``shift``
-mode had +236.9 ps of setup slack at SS and +15.9 ps of hold slack at FF in
-sign-off (run 16).
+mode had +245.4 ps of setup slack at SS and +16.0 ps of hold slack at FF in
+sign-off (run 17).
 
 The top's chains are ordered once the clock trees stand: each takes its
 flops leaf by leaf, from the leaf that the tree clocks latest at FF to the
@@ -722,7 +731,7 @@ chain if it is to be tested.
      - ``spare_ring_west_*``, ``spare_ring_east_*``
      - ``ring_clk``
 
-The 320 cells take 34.4 um2, 1.05% of the top's standard-cell area (run 16). They are counted apart from the logic and the hold
+The 320 cells take 34.4 um2, 1.05% of the top's standard-cell area (run 17). They are counted apart from the logic and the hold
 buffers in the hold-buffer check. A cell's place is in the final DEF under
 its name, for example ``spare_fifo2_nand2_1``.
 
@@ -842,14 +851,14 @@ offsets and the drop must be taken again.
 Open items
 ==========
 
-Both levels gave SIGNOFF PASS in run 16, with +43.8 ps of setup slack at SS
-and +15.9 ps of hold slack at FF over both modes at the top. Two own items
-stand open in ``signoff/pending``. Lane 0's banks lead the core clock's
-registers by 24.6 to 26.2 ps at FF after derates, against the planned 30 ps
-(see Scheduled offsets), and the top's own workload power is 77.2 mW against
-the aim of 70.0 mW. Release 1.3 is therefore not signed off, and release 1.2
-remains the signed-off one. Two of the top's 30 drawn mutants and four of its
+Both levels gave SIGNOFF PASS in run 17, also with ``--release``, with
++64.7 ps of setup slack at SS and +16.0 ps of hold slack at FF over both
+modes at the top, and every target check passed: release 1.3 is signed off.
+One own item stands open in ``signoff/pending``: the top's own workload
+power is 77.2 mW against the aim of 70.0 mW, an aim of this release and not
+a limit. The bank lead at FF has little margin (30.6 ps against 30 ps, see
+Scheduled offsets). Two of the top's 30 drawn mutants and four of its
 20 control mutants survive sign-off's mutant check, which passes at 93.3% and
 80%. Each changes no output with legal inputs by a reading of the RTL, not by
-proof. Every clock figure in these notes is that of run 16, and must be taken
+proof. Every clock figure in these notes is that of run 17, and must be taken
 again after any change to the clock trees.

@@ -89,3 +89,12 @@ Not run or weak
   and the partitions count with their own runs' 15.84 mW each.
 * The setup slack at SS is smaller than release 1.2's, on the scan input of
   chain 20 above, and on paths that the power recovery slowed.
+
+Afterwards
+----------
+
+The build was made again in a fresh clone of ec1fa76 on a new machine, with
+the same commands, and came out with the same DEFs (b0d817b432bc and
+ea518662df38) and the same figures. ``signoff run --release`` on that build
+gave SIGNOFF PASS at both levels. Lane 0's bank lead is mended in run 17
+(``17-release-1.3-bank-feed.rst``), which is the build of release 1.3.

@@ -33,4 +33,6 @@ Run  Stage reached             WNS        TNS  Hold  Overflow  DRC      Area um2
 15   sign-off (sdd_top)        +43.8      0    15.9  0         0 / 0    3,304.8
 16   sign-off PASS (sdd_lane)  +50.0      0    15.6  0         0 / 0    4,112.2
 16   sign-off PASS (sdd_top)   +43.8      0    15.9  0         0 / 0    3,304.8
+17   sign-off PASS (sdd_lane)  +50.0      0    15.6  0         0 / 0    4,112.2
+17   sign-off PASS (sdd_top)   +64.7      0    16.0  0         0 / 0    3,308.3
 ===  ========================  =========  ===  ====  ========  =======  =========
