@@ -458,12 +458,15 @@ cycle *n* appears in cycle *n* + 2. The node takes a word every cycle and never
 stalls.
 
 Registers are 16 bits. Unused bits read 0. Writes to read-only or unmapped
-addresses change nothing and are answered with the value the address reads,
-and unmapped addresses read 0. Level and ISI fields are 7-bit two's
-complement, and bits 15 to 7 of their write data are ignored.
+addresses are answered with the value the address reads, and unmapped
+addresses read 0. Such writes change no register, except that from ECO 2 on a
+read or a write executed here to an unmapped address (0x0A to 0x0F and 0x20 to
+0xFF) sets ``STATUS`` [9] ``ADDRESS_ERROR``. Up to release 1.3 they change
+nothing at all. Level and ISI fields are 7-bit two's complement, and bits 15
+to 7 of their write data are ignored.
 
-``LEVEL``, ``ISI``, ``CLEVEL``, ``CISI``, ``CONTROL`` [0] and ``STATUS`` [8]
-answer with their state after the access. A ``LEVEL`` write thus reads back
+``LEVEL``, ``ISI``, ``CLEVEL``, ``CISI``, ``CONTROL`` [0], ``STATUS`` [8] and
+``STATUS`` [9] answer with their state after the access. A ``LEVEL`` write thus reads back
 its new value, a ``COMMIT`` write reads back 1, and a ``CLEVEL`` read in the
 cycle in which a commit is applied gives the new set. ``STATUS`` [7:0] and the
 counts answer with the value sampled in the cycle of the access.
@@ -488,14 +491,17 @@ counts answer with the value sampled in the cycle of the access.
      - 0x0000
      - write 1 to [0] ``COMMIT`` to copy the staged set to the committed set
        and send it to every lane. Write 1 to [1] ``CLEAR_COUNTS`` to take new
-       count baselines. Writing 0 does nothing. Reads [0] commit pending.
+       count baselines. Write 1 to [2] ``CLEAR_ERROR`` (added by ECO 2) to
+       clear ``STATUS`` [9]. Writing 0 does nothing. Reads [0] commit pending.
    * - 0x02
      - ``STATUS``
      - RO
      - live
      - [3:0] ``HELD_OUT`` of lanes 0 to 3. [7:4] ``TRANSFER``, a configuration
        transfer to lane 0 to 3 queued, its request high or its acknowledge,
-       as the ring sees it, high. [8] commit pending.
+       as the ring sees it, high. [8] commit pending. [9] ``ADDRESS_ERROR``
+       (added by ECO 2), see below. [15:12] ``REVISION``, the metal revision:
+       0 up to release 1.3, 1 from ECO 2 (release 1.4).
    * - 0x03
      - ``FRAMES_OUT``
      - RO
@@ -537,6 +543,18 @@ counts answer with the value sampled in the cycle of the access.
      - RO
      - 0x0000
      - [6:0] committed ISI term
+
+``ADDRESS_ERROR`` (from ECO 2) is set by every request that is executed here,
+read or write, whose ``ADDR`` is unmapped, and it stays set until a write of 1
+to ``CONTROL`` [2] or a ring reset. It is 0 after a ring reset, and a request
+in the first ring cycle after the reset ends can set it. A request with
+``HOP`` above zero and a response never set it, whatever their address. The
+response to the unmapped request still carries 0 in ``DATA``. A ``STATUS``
+read answers with the flag after the access, so it reads 1 after any earlier
+unmapped access. The flag shows that a request reached this node with an
+address the node does not map. A request whose wrong hop count makes it land
+on a mapped address of this node is not detected. ``ID`` stays 0x5DD0 in every
+release, and ``REVISION`` tells a part with ECO 2 from one without.
 
 A frame counts as dropped once for each slot dropped and once for each frame
 discarded for lack of a slot. The counts are kept in their own domains,
