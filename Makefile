@@ -382,16 +382,21 @@ test-engine:
 
 .PHONY: test-engine
 
-# Every level from a clean checkout to GDS and views, sign-off of each, the
-# top's power breakdown and the own checks of the targets; every step runs,
-# and the target fails if any failed
+# Every level from a clean checkout to GDS and views, ECO 2 on the top,
+# sign-off of each, the top's power breakdown, the own checks of the targets
+# on the top and on the top after ECO 2, and the lockstep run of the two;
+# every step runs, and the target fails if any failed
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory final-sdd_lane views-sdd_lane final-sdd_top views-sdd_top image-sdd_lane image-sdd_top || status=1; \
+	$(MAKE) --no-print-directory final-sdd_lane views-sdd_lane final-sdd_top views-sdd_top image-sdd_lane image-sdd_top \
+	  final-sdd_top_eco2 views-sdd_top_eco2 image-sdd_top_eco2 || status=1; \
 	$(MAKE) --no-print-directory signoff-sdd_lane || status=1; \
 	$(MAKE) --no-print-directory signoff-sdd_top || status=1; \
+	$(MAKE) --no-print-directory signoff-sdd_top_eco2 || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-eco2 || status=1; \
+	$(MAKE) --no-print-directory eco2-lockstep || status=1; \
 	exit $$status
 
 .PHONY: signoff

@@ -44,6 +44,11 @@ step engine make test-engine
 
 # Testbench, coverage and mutants on the RTL
 step bench-top signoff_passes build/ci/bench-top.log run signoff/sdd_top.toml --only lock,design,bench,coverage,mutants --out build/ci/bench-top
+# The top after ECO 2: its patched copy of the sources, and the testbench,
+# coverage and mutants on it, the mutants drawn in the ring node
+step eco2-sources make eco2-sources
+step bench-eco2 signoff_passes build/ci/bench-eco2.log run signoff/sdd_top_eco2.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/bench-eco2
 step lock-lane signoff_passes build/ci/lock-lane.log run signoff/sdd_lane.toml --only lock,design --out build/ci/lock-lane
 
 # Partition through global placement, equivalence, early sign-off and floorplan checks

@@ -53,6 +53,52 @@ target-scan: $(lane_final) $(top_final)
 target-reset: $(top_final)
 	python3 tb/reset/reset_x.py sdd_top
 
+# The checks of the top again on the top after ECO 2, whose own sign-off run
+# comes first for the drop and the cross-check of the bank lead
+ECO2_CHECKS := slvt hold insertion skew offsets ir flat scan reset
+eco2_final := $(BUILD)/sdd_top_eco2/final/sdd_top_eco2.gds
+eco2_views := $(level_views) $(BUILD)/sdd_top_eco2/abstract/sdd_top_eco2.spef
+eco2_runs := $(addprefix eco2-target-,$(ECO2_CHECKS))
+$(eco2_runs): export PNR_RUN := $(PNR_RUN)
+$(eco2_runs): export SIMULATE := $(SIMULATE)
+$(eco2_runs): export SLOW_LIBS := $(SLOW_LIBS)
+$(eco2_runs): export FAST_LIBS := $(FAST_LIBS)
+$(eco2_runs): export CELL_LEFS := $(CELL_LEFS)
+$(eco2_runs): export PLATFORM_DIR := $(PLATFORM_DIR)
+
+eco2-target-slvt: $(eco2_final)
+	python3 scripts/targets/slvt_share.py sdd_top_eco2
+
+eco2-target-hold: $(eco2_final)
+	python3 scripts/targets/hold_buffers.py sdd_top_eco2
+
+eco2-target-insertion: $(eco2_views)
+	python3 scripts/targets/clock_insertion.py sdd_top_eco2
+
+eco2-target-skew: $(eco2_views)
+	python3 scripts/targets/clock_skew.py sdd_top_eco2
+
+eco2-target-offsets: $(eco2_views)
+	python3 scripts/targets/clock_offsets.py sdd_top_eco2 --cross-check $(OFFSET_CROSS_PIN) \
+	  --cross-spef $(BUILD)/sdd_top_eco2/signoff/parasitics/FF.spef
+
+eco2-target-ir:
+	python3 scripts/targets/ir_drop.py sdd_top_eco2
+
+eco2-target-flat: $(eco2_views)
+	python3 scripts/targets/flat_timing.py sdd_top_eco2
+
+eco2-target-scan: $(lane_final) $(eco2_final)
+	python3 tb/scan/scan_shift.py sdd_top_eco2
+
+eco2-target-reset: $(eco2_final)
+	python3 tb/reset/reset_x.py sdd_top_eco2
+
+signoff-scripts-eco2:
+	status=0; for check in $(ECO2_CHECKS); do $(MAKE) --no-print-directory eco2-target-$$check || status=1; done; exit $$status
+
+.PHONY: signoff-scripts-eco2 $(eco2_runs)
+
 # Every check runs, and the target fails if any of them failed
 signoff-scripts:
 	status=0; for check in $(TARGET_CHECKS); do $(MAKE) --no-print-directory target-$$check || status=1; done; exit $$status
