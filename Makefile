@@ -383,7 +383,7 @@ test-engine:
 .PHONY: test-engine
 
 # Every level from a clean checkout to GDS and views, ECO 2 on the top,
-# sign-off of each, the top's power breakdown, the own checks of the targets
+# sign-off of each, the proof of the ECO's netlist against its RTL, the top's power breakdown, the own checks of the targets
 # on the top and on the top after ECO 2, and the lockstep run of the two;
 # every step runs, and the target fails if any failed
 signoff:
@@ -393,6 +393,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-sdd_lane || status=1; \
 	$(MAKE) --no-print-directory signoff-sdd_top || status=1; \
 	$(MAKE) --no-print-directory signoff-sdd_top_eco2 || status=1; \
+	$(MAKE) --no-print-directory equiv-sdd_top_eco2 || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-eco2 || status=1; \

@@ -18,6 +18,12 @@ global_connect
 
 # Every cell of the released top keeps its master, place and orientation
 set def_orients {N R0 S R180 FN MY FS MX W R90 E R270 FW MY90 FE MX90}
+set renamed [dict create]
+set channel [open $::env(ECO_RENAMED)]
+foreach {old new} [read $channel] {
+  dict set renamed $old $new
+}
+close $channel
 set released [open $::env(ECO_RELEASED_DEF)]
 set moved 0
 set checked 0
@@ -28,7 +34,11 @@ while {[gets $released line] >= 0} {
   } elseif {[string match "END COMPONENTS*" $line]} {
     break
   } elseif {$in_components && [regexp {^\s*- (\S+) (\S+) .*\( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]} {
-    set inst [$block findInst [string map {"\\\\" "\\"} $name]]
+    set name [string map {"\\\\" "\\"} $name]
+    if {[dict exists $renamed $name]} {
+      set name [dict get $renamed $name]
+    }
+    set inst [$block findInst $name]
     incr checked
     if {$inst == "NULL" || [[$inst getMaster] getName] != $master || [$inst getLocation] != [list $x $y]
         || [$inst getOrient] != [dict get $def_orients $orient]} {
@@ -127,12 +137,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/eco2_extracted.spef
 read_spef $out/eco2_extracted.spef
-set new_cells [get_cells -quiet {spare_ring_east_* spare_ring_west_* spare_write_xbar0_*}]
 report_checks -path_delay max -through [get_pins -of_objects [get_nets eco2_*]] -digits 1 \
   -format full_clock_expanded > $out/eco2_setup.rpt
 report_checks -path_delay min -through [get_pins -of_objects [get_nets eco2_*]] -digits 1 \
   -format full_clock_expanded > $out/eco2_hold.rpt
-report_checks -path_delay min -to [get_pins {u_ring.level\[5\]$_DFF_P_/SI spare_ring_east_flop_0/SI}] -digits 1 \
+report_checks -path_delay min -to [get_pins {u_ring.level\[5\]$_DFF_P_/SI u_ring.address_error$_DFF_P_/SI}] -digits 1 \
   -format full_clock_expanded > $out/eco2_scan_hop.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -65,11 +65,12 @@ set bit12_d [single_load [dict get $nets response_bit12] {u_ring.ring_out_data\[
 set chain_next [single_load [dict get $nets chain_hop] {u_ring.level\[5\]$_DFF_P_} SI]
 single_load [dict get $nets scan_enable] {u_ring.level\[18\]$_DFF_P_} SE
 
-# Pins of every net before the change, to find the nets that it touches
+# Pins of every net before the change, to find the nets that it touches.
+# A pin is named by its cell's id, which a renamed cell keeps.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend pins "[[$iterm getInst] getId]/[[$iterm getMTerm] getName]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -155,7 +156,15 @@ foreach pin {D SI SE} {
 [$flop findITerm QN] connect [dict get $nets address_error_n]
 $chain_next disconnect
 $chain_next connect [dict get $nets address_error_n]
-lappend used spare_ring_east_flop_0
+
+# The flop takes the register's name from the patched RTL's synthesis, so
+# that the equivalence checks pair the two by name
+set register_name {u_ring.address_error$_DFF_P_}
+$flop rename $register_name
+set channel [open $out/renamed.txt w]
+puts $channel "spare_ring_east_flop_0 $register_name"
+close $channel
+lappend used $register_name
 
 # Response bits 9 and 12 through the new gates
 $bit9_d disconnect
@@ -178,7 +187,7 @@ foreach net [$block getNets] {
 
 # Spares taken from each group
 set groups [dict create]
-foreach name $used {
+foreach name [lreplace $used end end spare_ring_east_flop_0] {
   regexp {^spare_(.*)_[a-z0-9]+_[0-9]+$} $name -> group
   dict incr groups $group
 }

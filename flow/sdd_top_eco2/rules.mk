@@ -72,7 +72,7 @@ $(eco2)/eco/eco2.odb: $(eco2)/eco/inputs.sha
 	  $(@D)/eco2_routed.def
 	SLOW_LIBS="$(top_slow_libs)" FAST_LIBS="$(top_fast_libs)" ECO_LEFS="$(top_lefs)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	ECO_ROUTED_DEF=$(@D)/eco2_routed.def ECO_RELEASED_DEF=$(BUILD)/sdd_top/final/sdd_top.def \
-	ECO_CHAINS_IN=$(eco2_released_chains) ECO_SDC=constraints/sdd_top.func.sdc ECO_OUT_DIR=$(@D) ECO_OUT=$@.next \
+	ECO_CHAINS_IN=$(eco2_released_chains) ECO_RENAMED=$(@D)/renamed.txt ECO_SDC=constraints/sdd_top.func.sdc ECO_OUT_DIR=$(@D) ECO_OUT=$@.next \
 	  $(PNR_RUN) flow/sdd_top_eco2/eco_finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 	@grep -h "FLW-083[48]" $(@D)/finish.log
 	mv $@.next $@
