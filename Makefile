@@ -383,9 +383,10 @@ test-engine:
 .PHONY: test-engine
 
 # Every level from a clean checkout to GDS and views, ECO 2 on the top,
-# sign-off of each, the proof of the ECO's netlist against its RTL, the top's power breakdown, the own checks of the targets
-# on the top and on the top after ECO 2, and the lockstep run of the two;
-# every step runs, and the target fails if any failed
+# sign-off of each, the proof of the ECO's netlist against its RTL, the
+# top's power breakdown, the own checks of the targets on the top and on the
+# top after ECO 2, and the lockstep run of the two; every step runs, and the
+# target fails if any failed
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory final-sdd_lane views-sdd_lane final-sdd_top views-sdd_top image-sdd_lane image-sdd_top \
