@@ -156,7 +156,8 @@ files = ["tb/extra/sdd_survivor_tb.sv"]
 timescale = "1ns/1fs"
 plusargs = ["+test=slots"]
 
-# Mutants fall on the ring node, the only module that the ECO changes
+# Mutants fall on the ring node, the only module that the ECO changes, and
+# on the top module, which sign-off cannot keep
 [[mutants.keep]]
 module = "sdd_sync"
 reason = "unchanged by ECO 2"
@@ -203,10 +204,6 @@ reason = "unchanged by ECO 2"
 
 [[mutants.keep]]
 module = "sdd_erase_register"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_top"
 reason = "unchanged by ECO 2"
 
 [[mutants.keep]]
