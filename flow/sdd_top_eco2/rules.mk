@@ -144,3 +144,26 @@ $(eco2)/equiv/proved: $(BUILD)/sdd_top_eco2/final/sdd_top_eco2.gds $(eco2)/synth
 equiv-sdd_top_eco2: $(eco2)/equiv/proved
 
 .PHONY: equiv-sdd_top_eco2
+
+# The released bench on release 1.3's top and on the top after ECO 2 in
+# lockstep, every output compared at every clock edge. Only REVISION and
+# ADDRESS_ERROR may differ, and only in the ring's STATUS responses. Four runs
+# go at a time, each with two of the simulator's threads. ECO2_LOCKSTEP_OPTIONS
+# passes more options, such as --plant 'ring_out_data[10]'.
+ECO2_LOCKSTEP_JOBS ?= 4
+ECO2_LOCKSTEP_OPTIONS ?=
+eco2-lockstep: THREADS := 2
+eco2-lockstep: export SIMULATE := $(SIMULATE)
+eco2-lockstep: export PLATFORM_DIR := $(PLATFORM_DIR)
+
+eco2-lockstep: $(BUILD)/sdd_top_eco2/final/sdd_top_eco2.gds $(BUILD)/sdd_top/final/sdd_top.gds
+	python3 eco/eco2_ring_error/lockstep/lockstep.py --jobs $(ECO2_LOCKSTEP_JOBS) --work $(eco2)/lockstep \
+	  $(ECO2_LOCKSTEP_OPTIONS)
+
+# The GDS layers whose shapes differ between release 1.3 and the ECO, for
+# the integration notes: the masks to be made, not a check
+eco2-masks: $(BUILD)/sdd_top_eco2/final/sdd_top_eco2.gds $(BUILD)/sdd_top/final/sdd_top.gds
+	python3 eco/eco2_ring_error/mask_diff.py $(BUILD)/sdd_top/final/sdd_top.gds $(BUILD)/sdd_top_eco2/final/sdd_top_eco2.gds \
+	  --rst $(eco2)/masks.rst
+
+.PHONY: eco2-lockstep eco2-masks
