@@ -823,6 +823,144 @@ the LEF macro, the Liberty cell and the GDS top cell keep the name
 ``sdd_top``, so a chip swaps the files and nothing else. The constraints are
 the released top's.
 
+The top after ECO 2 (release 1.4)
+=================================
+
+Release 1.4 is release 1.3 with a change of the metal layers alone, so a chip
+built on release 1.3's base layers takes it on new masks for the lower
+metals. Every cell keeps its master, place and orientation, fill included,
+and the partitions, ports, pins, outline, supply grid, bumps, clocks and port
+budgets are those of release 1.3. The change is made of spare cells that
+release 1.3 placed for this purpose (run 18).
+
+The chip's firmware sees two new fields in ``STATUS`` and one in
+``CONTROL`` (*Balakar-SDD interface*, Register ring). ``ID`` reads 0x5DD0 in
+every release, so firmware tells the revisions apart by ``REVISION``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Field
+     - Up to release 1.3
+     - From ECO 2 (release 1.4)
+   * - ``STATUS`` (0x02)
+     - [15:12] ``REVISION``
+     - reads 0
+     - reads 1
+   * - ``STATUS`` (0x02)
+     - [9] ``ADDRESS_ERROR``
+     - reads 0
+     - set by a request executed here to an unmapped address (0x0A to 0x0F,
+       0x20 to 0xFF), held until a clear or a ring reset
+   * - ``CONTROL`` (0x01)
+     - [2] ``CLEAR_ERROR``
+     - writing it does nothing
+     - a write of 1 clears ``ADDRESS_ERROR``
+
+Masks
+-----
+
+A layer-by-layer XOR of release 1.3's GDS and the ECO's (``make
+eco2-masks``) finds shapes changed on six layers, so the change needs six
+new masks: M2, M3 and M4 and the vias V1, V2 and V3. M1, every base layer,
+V4 and every layer from M5 up are as released. The areas are the XOR's
+pieces in the whole top (run 18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layer
+     - Area added (um2)
+     - Area removed (um2)
+   * - M2
+     - 20/0
+     - 1.94
+     - 0.26
+   * - V1
+     - 21/0
+     - 0.031
+     - 0.023
+   * - M3
+     - 30/0
+     - 9.88
+     - 1.12
+   * - V2
+     - 25/0
+     - 0.066
+     - 0.036
+   * - M4
+     - 40/0
+     - 0.88
+     - 0.11
+   * - V3
+     - 35/0
+     - 0.016
+     - 0.002
+
+The 35 nets that the change connects or disconnects are routed again on M2
+to M4: 18 nets of release 1.3, among them the two tie nets of the ring's
+groups and the one of lane 0's write crossbar group, and 17 new ones. Every
+other net keeps its wires.
+
+Spare cells
+-----------
+
+The change takes 17 of the 300 logic spares (the tie cells aside): 12 from
+the ring node's east group, one from its west group and four from the group
+of lane 0's write crossbar, the nearest by wire to the ring's response
+registers on the south edge. The spare flop of the east group holds
+``ADDRESS_ERROR`` under the register's name ``u_ring.address_error``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Used
+     - Left
+   * - ``spare_ring_east_*``
+     - flop, 2 inverters, 3 NAND2, 2 NOR2, AOI21, OAI21, 2 buffers
+     - inverter, XOR2, AOI22
+   * - ``spare_ring_west_*``
+     - NAND2
+     - 3 inverters, 2 buffers, 2 NAND2, 2 NOR2, XOR2, AOI21, OAI21, AOI22,
+       flop
+   * - ``spare_write_xbar0_*``
+     - 2 inverters, NAND2, OAI21
+     - inverter, 2 buffers, 2 NAND2, 2 NOR2, XOR2, AOI21, AOI22, flop
+   * - the other 17 groups
+     - none
+     - all 15 each
+
+The unused inputs of every used group stay on its tie cell.
+
+Scan chain 21
+-------------
+
+The flag's flop joins the ring domain's chain between ``u_ring.level[18]``
+and ``u_ring.level[5]``, beside the east group, so chain 21 is one flop
+longer and its output polarity turns. The chip's scan patterns for chain 21
+must follow the revision. Every other chain keeps its flops and order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Chain 21 length
+     - ``scan_out[21]`` against ``scan_in[21]``
+   * - up to release 1.3
+     - 361 flops
+     - inverted
+   * - from ECO 2 (release 1.4)
+     - 362 flops
+     - not inverted
+
+On release 1.4's commit, ``make views`` writes the ECO's views into
+``build/sdd_top_eco2/views`` under the file names ``sdd_top_eco2.*``. The
+module, the LEF macro, the Liberty cell and the GDS top cell keep the name
+``sdd_top``, and the constraints are release 1.3's.
+
 What rests on the SRAM model
 ============================
 

@@ -149,10 +149,11 @@ max = 0
 figure = "nets_rerouted"
 max = 40
 
-# Directed bench beside the main one: a frame that needs the fourth frame slot
+# Directed bench beside the main one, from the patched copy: a frame that
+# needs the fourth frame slot
 [[extra_bench]]
 top = "sdd_survivor_tb"
-files = ["tb/extra/sdd_survivor_tb.sv"]
+files = ["build/sdd_top_eco2/src/tb/extra/sdd_survivor_tb.sv"]
 timescale = "1ns/1fs"
 plusargs = ["+test=slots"]
 
@@ -164,14 +165,6 @@ reason = "unchanged by ECO 2"
 
 [[mutants.keep]]
 module = "sdd_reset_sync"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_clock_gate"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_gray_counter"
 reason = "unchanged by ECO 2"
 
 [[mutants.keep]]
@@ -204,18 +197,6 @@ reason = "unchanged by ECO 2"
 
 [[mutants.keep]]
 module = "sdd_erase_register"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_branch_ref"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_lane_ctrl"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_engine"
 reason = "unchanged by ECO 2"
 
 [[mutants.keep]]
