@@ -316,6 +316,75 @@ release's layout or records.
        30 and 16 of 20 caught)
 
 
+Review of ECO 2
+===============
+
+ECO 2 adds the ring's address error flag and the metal revision on release
+1.3's base layers. Its review worked five cases through the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - moderate
+     - An unmapped access now changes state. Up to release 1.3 a read or
+       write of an unmapped address changed nothing, and a bench or firmware
+       that probes such addresses and then reads ``STATUS`` expects the old
+       value.
+     - The interface states the new rule: such an access changes no register
+       but ``ADDRESS_ERROR``, which both reads and writes set, and a
+       ``STATUS`` read answers with the flag after the access. Unmapped
+       addresses still read 0.
+     - ``+test=config`` after ECO 2 (unmapped reads and writes one by one,
+       each followed by a ``STATUS`` read, and the zero answer), and the
+       lockstep run against release 1.3, in which only ``STATUS`` [15:12]
+       and [9] differ (run 18)
+   * - E2
+     - serious
+     - A changed ``ID``. Firmware identifies the block by all 16 bits of
+       ``ID``, so an ``ID`` that encoded the revision would make it reject
+       the part.
+     - ``ID`` stays 0x5DD0, and the revision goes into ``STATUS`` [15:12].
+     - the testbench's ``ID`` check at start-up and in the address sweep of
+       ``+test=config``, and ``REVISION`` in every ``STATUS`` response
+   * - E3
+     - serious
+     - The flag's flop at a chain end. Chain 21 starts and ends at nets that
+       run to the scan pins on M5, so a flop put first or last would redraw
+       a net with wires on M5 and V4, masks that the change must not touch.
+     - The flop goes between two neighbouring flops of the chain beside the
+       ring's spare groups (``level[18]`` and ``level[5]``), and only nets on
+       M1 to M4 are routed again.
+     - sign-off's ``[frozen]`` check of V4 to V9 and M5 to M9 against release
+       1.3 (no change, run 18), and the mask list (M2 to M4, V1 to V3)
+   * - E4
+     - moderate
+     - Chain 21's length and polarity change. With one more flop the chain
+       has 362 flops and its output is no longer inverted, so the chip's
+       patterns for release 1.3 fail on release 1.4.
+     - The integration notes give chain 21's length and polarity for each
+       revision, and the ECO stage writes its own chain report, traced
+       through the final database, from which the scan shift takes every
+       chain.
+     - the scan shift through every chain of the ECO's top (chain 21: 362
+       flops, not inverted, run 18)
+   * - E5
+     - moderate
+     - The ECO's mutants and coverage unchecked. The top's CI run draws its
+       mutants over the released RTL, so a weak test of the changed ring
+       node would pass unseen.
+     - CI also builds the patched copy and runs lock, design, bench,
+       coverage and mutants on the ECO's configuration, whose kept modules
+       put the mutants on the ring node (and on the top module, which
+       sign-off cannot keep).
+     - the CI log (``bench-eco2``)
+
 Known limit
 ===========
 
