@@ -40,3 +40,17 @@ sdd_top_eco1,setup_slack_ns,0.215278
 sdd_top_eco1,synth_cells,13417
 sdd_top_eco1,timed_endpoints,27410
 sdd_top_eco1,wire_length_um,172494
+sdd_top_eco2,bench_symbols_per_cycle,25.0049
+sdd_top_eco2,cell_area_um2,3308.32
+sdd_top_eco2,core_area_um2,54712.2
+sdd_top_eco2,die_area_um2,55844.2
+sdd_top_eco2,excepted_endpoints,2456
+sdd_top_eco2,exceptions,18
+sdd_top_eco2,hold_slack_ns,0.015982
+sdd_top_eco2,max_delays_ns,0.941
+sdd_top_eco2,period_ns,0.941
+sdd_top_eco2,power_mw,188.568
+sdd_top_eco2,setup_slack_ns,0.064739
+sdd_top_eco2,synth_cells,12976
+sdd_top_eco2,timed_endpoints,27430
+sdd_top_eco2,wire_length_um,178157
