@@ -49,10 +49,18 @@ numbers them.
      - the trial builds of the bank clock feed, sign-off of both levels, the
        target checks and the flow's clock report on the layouts of release
        1.3, and its views
+   * - 18
+     - *ECO 2 on spare cells, and the clean sign-off of release 1.4*
+     - release 1.3's levels built again, the top after ECO 2, sign-off of
+       all three, the target checks on both tops, the lockstep run, the mask
+       list and the views
 
-These notes describe release 1.3, whose top holds lane erasure in its
-sources. Both levels gave SIGNOFF PASS in run 17, also with ``--release``,
-and every target check passed, so release 1.3 is signed off. It keeps the
+These notes describe release 1.4: release 1.3's top, whose sources hold
+lane erasure, with ECO 2 on its metal layers (see `The top after ECO 2
+(release 1.4)`_). Release 1.3's two levels and the top after ECO 2 gave
+SIGNOFF PASS in run 18, also with ``--release``, and every target check
+passed on both tops, so release 1.4 is signed off. Figures of release 1.3's
+layouts come from run 17, whose DEFs run 18 built again. The top keeps the
 ports, pins and outline of release 1.2 (run 14).
 
 

@@ -35,4 +35,7 @@ Run  Stage reached             WNS        TNS  Hold  Overflow  DRC      Area um2
 16   sign-off PASS (sdd_top)   +43.8      0    15.9  0         0 / 0    3,304.8
 17   sign-off PASS (sdd_lane)  +50.0      0    15.6  0         0 / 0    4,112.2
 17   sign-off PASS (sdd_top)   +64.7      0    16.0  0         0 / 0    3,308.3
+18   sign-off PASS (sdd_lane)  +50.0      0    15.6  0         0 / 0    4,112.2
+18   sign-off PASS (sdd_top)   +64.7      0    16.0  0         0 / 0    3,308.3
+18   sign-off PASS (ECO 2)     +64.7      0    16.0  0         0 / 0    3,308.3
 ===  ========================  =========  ===  ====  ========  =======  =========
