@@ -28,7 +28,8 @@ Ports of ``sdd_top``
      - in
      - 1
      -
-     - lane clock, 933.84 MHz, forwarded with the lane's data
+     - lane clock, 933.84 MHz (988.77 MHz at speed grade 2), forwarded with
+       the lane's data
      -
    * - ``laneN_rst_n``
      - in
@@ -77,7 +78,7 @@ Ports of ``sdd_top``
      - in
      - 1
      -
-     - ring clock, 100 MHz
+     - ring clock, 100 MHz at both speed grades
      -
    * - ``ring_rst_n``
      - in
@@ -113,7 +114,7 @@ Ports of ``sdd_top``
      - in
      - 1
      -
-     - core clock, 1.0625 GHz
+     - core clock, 1.0625 GHz (1.125 GHz at speed grade 2)
      -
    * - ``core_rst_n``
      - in
@@ -491,7 +492,8 @@ counts answer with the value sampled in the cycle of the access.
      - 0x0000
      - write 1 to [0] ``COMMIT`` to copy the staged set to the committed set
        and send it to every lane. Write 1 to [1] ``CLEAR_COUNTS`` to take new
-       count baselines. Write 1 to [2] ``CLEAR_ERROR`` (added by ECO 2) to
+       count baselines. Write 1 to [2] ``CLEAR_ERROR`` (added by ECO 2 in release
+       1.4) to
        clear ``STATUS`` [9]. Writing 0 does nothing. Reads [0] commit pending.
    * - 0x02
      - ``STATUS``
@@ -500,8 +502,9 @@ counts answer with the value sampled in the cycle of the access.
      - [3:0] ``HELD_OUT`` of lanes 0 to 3. [7:4] ``TRANSFER``, a configuration
        transfer to lane 0 to 3 queued, its request high or its acknowledge,
        as the ring sees it, high. [8] commit pending. [9] ``ADDRESS_ERROR``
-       (added by ECO 2), see below. [15:12] ``REVISION``, the metal revision:
-       0 up to release 1.3, 1 from ECO 2 (release 1.4).
+       (added by ECO 2 in release 1.4), see below. [15:12] ``REVISION``, the
+       die's revision: 0 up to release 1.3, 1 in release 1.4 (ECO 2, metal
+       layers only), 2 from release 2.0, whose die serves both speed grades.
    * - 0x03
      - ``FRAMES_OUT``
      - RO
@@ -544,7 +547,7 @@ counts answer with the value sampled in the cycle of the access.
      - 0x0000
      - [6:0] committed ISI term
 
-``ADDRESS_ERROR`` (from ECO 2) is set by every request that is executed here,
+``ADDRESS_ERROR`` (added by ECO 2 in release 1.4) is set by every request that is executed here,
 read or write, whose ``ADDR`` is unmapped, and it stays set until a write of 1
 to ``CONTROL`` [2] or a ring reset. It is 0 after a ring reset, and a request
 in the first ring cycle after the reset ends can set it. A request with
@@ -554,7 +557,9 @@ read answers with the flag after the access, so it reads 1 after any earlier
 unmapped access. The flag shows that a request reached this node with an
 address the node does not map. A request whose wrong hop count makes it land
 on a mapped address of this node is not detected. ``ID`` stays 0x5DD0 in every
-release, and ``REVISION`` tells a part with ECO 2 from one without.
+release. ``REVISION`` tells the dies apart: release 2.0's die has scan chains
+and masks of its own, all different from release 1.4's, so the chip's test
+program reads ``REVISION`` to choose the patterns and the chain lengths.
 
 A frame counts as dropped once for each slot dropped and once for each frame
 discarded for lack of a slot. The counts are kept in their own domains,

@@ -75,9 +75,12 @@ shows in whichever engine it sits.
 Runs
 ====
 
-Clocks are 941.18 ps for the core, 1070.85 ps for the lanes with offsets of up
-to 50 ppm (100 ppm in the random runs) and unrelated phases, and 10 ns for the
-ring, all scaled by the ``+period_ns`` that sign-off passes. Every run begins
+Clocks are 941.18 ps for the core and 1070.85 ps for the lanes with offsets of
+up to 50 ppm (100 ppm in the random runs) and unrelated phases, both scaled by
+the ``+period_ns`` that sign-off passes (0.9411 at speed grade 1, 0.8888 at
+grade 2), and 10 ns for the ring at every ``+period_ns``: the ring clock is
+100 MHz at both grades, and sign-off's power check allows no clock faster
+than its constraint. Every run passes at both periods. Every run begins
 with all resets, releases the lanes and the core, releases the ring last, and
 waits until STATUS shows no transfer.
 
@@ -169,7 +172,8 @@ waits until STATUS shows no transfer.
      - hop count less one, responses unchanged, response format and latency;
        reset values, unused bits, read-only and unmapped addresses; frames
        decoded with the ring's committed set after every reset (the defaults
-       after a ring reset); commit pending and TRANSFER while a commit waits
+       after a ring reset); commit pending and TRANSFER while a commit waits;
+       ``ADDRESS_ERROR`` and ``REVISION`` as below
    * - ``review``
      - the vector files checked against the bench's own decoder, then the o1
        and o2 sets, two nominal frames, two isi frames, and the two duobinary
@@ -179,6 +183,24 @@ waits until STATUS shows no transfer.
        included; every bit's own competitor exercised by the isi set; the
        oldest column's reliability compare with unmerged survivors in every
        engine of every lane
+
+Ring address error and revision
+-------------------------------
+
+``ADDRESS_ERROR`` (added by ECO 2 in release 1.4) and ``REVISION`` are
+checked in every ``STATUS`` response of every run: ``REVISION`` must read 2,
+the die of release 2.0, and the flag must match the bench's own copy, which
+follows the requests that the node executes. ``+test=config`` sets the flag
+by reads and by writes to 0x0A to 0x0F, 0x20, 0x21, 0x40, 0x80, 0xC4 and 0xFF
+one by one, each cleared by ``CONTROL`` [2] before the next; shows that no
+mapped address (read and write), no request with ``HOP`` 1, 2 or 63 and no
+passing response sets it; reads it back in the next ring cycle with the
+unmapped access answered with 0; clears it by ``CLEAR_ERROR`` and by a ring
+reset with an unmapped request at the first edge taken after it; and shows
+that writes of 0 and of other ``CONTROL`` values leave it. ``+test=resets
++reset=ring`` carries the flag across a ring reset, and the directed bench
+reads ``STATUS`` as 0x2000 after its default transfers. On release 1.3's RTL
+every run fails (``REVISION`` 0), and on release 1.4's as well (1).
 
 What is not covered
 ===================

@@ -753,3 +753,51 @@ class FrameSystem:
 
     def timeline(self):
         return "\n".join("%9d ps  %s" % (time, text) for time, text in self.events)
+
+
+# Register ring node: the address map and the fields that ECO 2 added in release 1.4
+#
+# Only what ECO 2 changed is modelled: which addresses the node maps, STATUS
+# [15:9] and the ADDRESS_ERROR flag. A ring word is REQ [31], WRITE [30],
+# HOP [29:24], ADDR [23:16] and DATA [15:0].
+
+RING_ID = 0x5DD0
+RING_CONTROL = 0x01
+RING_STATUS = 0x02
+CLEAR_ERROR = 1 << 2
+REVISION = 2  # the die revision: 0 up to release 1.3, 1 in release 1.4 (ECO 2), 2 from release 2.0
+
+
+def ring_word(request, write, hop, address, data=0):
+    return (request << 31) | (write << 30) | (hop << 24) | (address << 16) | data
+
+
+def ring_mapped(address):
+    """ID to ERASE (0x00 to 0x09) and LEVEL0 to CISI3 (0x10 to 0x1F); the rest read 0."""
+    return address <= 0x09 or 0x10 <= address <= 0x1F
+
+
+def status_fields(address_error, revision=REVISION):
+    """STATUS [15:9]: REVISION in [15:12] and ADDRESS_ERROR in [9]; [11:10] read 0."""
+    return (revision << 12) | (int(address_error) << 9)
+
+
+def address_error_next(flag, word, reset=False):
+    """ADDRESS_ERROR after the node takes one word, executed, forwarded or passed, or after a reset cycle.
+
+    Only a request with HOP zero is executed. An unmapped address sets the flag, read or
+    write, and a write of 1 to CONTROL [2] clears it; nothing else changes it.
+    """
+    if reset:
+        return False
+    request = (word >> 31) & 1
+    write = (word >> 30) & 1
+    hop = (word >> 24) & 0x3F
+    address = (word >> 16) & 0xFF
+    if not request or hop != 0:
+        return flag
+    if not ring_mapped(address):
+        return True
+    if write and address == RING_CONTROL and word & CLEAR_ERROR:
+        return False
+    return flag

@@ -409,5 +409,78 @@ class SequencerTest(unittest.TestCase):
         self.assertNotIn(None, ids)
 
 
+class RingTest(unittest.TestCase):
+    """The register ring node's address map and ADDRESS_ERROR flag (added by ECO 2 in release 1.4)."""
+
+    UNMAPPED = list(range(0x0A, 0x10)) + list(range(0x20, 0x100))
+
+    def run_words(self, words, flag=False):
+        for word in words:
+            flag = model.address_error_next(flag, word)
+        return flag
+
+    def test_address_map(self):
+        mapped = [address for address in range(256) if model.ring_mapped(address)]
+        self.assertEqual(mapped, list(range(0x00, 0x0A)) + list(range(0x10, 0x20)))
+
+    def test_status_fields(self):
+        self.assertEqual(model.REVISION, 2)
+        self.assertEqual(model.status_fields(False), 0x2000)
+        self.assertEqual(model.status_fields(True), 0x2200)
+        self.assertEqual(model.status_fields(True, revision=1), 0x1200)
+        self.assertEqual(model.status_fields(True, revision=0), 0x0200)
+        self.assertEqual(model.RING_ID, 0x5DD0)
+
+    def test_unmapped_requests_set_the_flag(self):
+        for address in self.UNMAPPED:
+            for write in (0, 1):
+                with self.subTest(address=address, write=write):
+                    self.assertTrue(model.address_error_next(False, model.ring_word(1, write, 0, address, 0xFFFF)))
+
+    def test_mapped_requests_leave_the_flag(self):
+        for address in range(0x20):
+            if address in self.UNMAPPED or address == model.RING_CONTROL:
+                continue
+            for write in (0, 1):
+                for flag in (False, True):
+                    word = model.ring_word(1, write, 0, address, 0xFFFF)
+                    self.assertEqual(model.address_error_next(flag, word), flag)
+
+    def test_forwarded_and_passing_words_leave_the_flag(self):
+        for address in (0x0A, 0x0F, 0x20, 0xFF, model.RING_CONTROL):
+            for write in (0, 1):
+                for flag in (False, True):
+                    forwarded = model.ring_word(1, write, 1, address, 0xFFFF)
+                    passing = model.ring_word(0, write, 0, address, 0xFFFF)
+                    self.assertEqual(model.address_error_next(flag, forwarded), flag)
+                    self.assertEqual(model.address_error_next(flag, passing), flag)
+
+    def test_clear_error(self):
+        def control(data):
+            return model.ring_word(1, 1, 0, model.RING_CONTROL, data)
+
+        self.assertFalse(model.address_error_next(True, control(model.CLEAR_ERROR)))
+        self.assertFalse(model.address_error_next(True, control(0xFFFF)))
+        for data in (0x0000, 0x0001, 0x0002, 0x0003, 0xFFFB):
+            self.assertTrue(model.address_error_next(True, control(data)))
+        self.assertTrue(model.address_error_next(True, model.ring_word(1, 0, 0, model.RING_CONTROL)))
+        self.assertFalse(model.address_error_next(False, control(model.CLEAR_ERROR)))
+
+    def test_reset(self):
+        unmapped = model.ring_word(1, 0, 0, 0x20)
+        self.assertFalse(model.address_error_next(True, unmapped, reset=True))
+        # a request in the first cycle after the reset sets it again
+        flag = model.address_error_next(True, 0, reset=True)
+        self.assertTrue(model.address_error_next(flag, unmapped))
+
+    def test_sequence(self):
+        words = [model.ring_word(1, 0, 0, 0x0F), model.ring_word(1, 0, 0, model.RING_STATUS)]
+        self.assertTrue(self.run_words(words))
+        words.append(model.ring_word(1, 1, 0, model.RING_CONTROL, model.CLEAR_ERROR))
+        self.assertFalse(self.run_words(words))
+        words.append(model.ring_word(1, 1, 0, 0x09, 0x000F))
+        self.assertFalse(self.run_words(words))
+
+
 if __name__ == "__main__":
     unittest.main()

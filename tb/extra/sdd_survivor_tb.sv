@@ -70,7 +70,7 @@ module sdd_survivor_tb;
     .scan_out(scan_out)
   );
 
-  // Clocks, scaled with the first clock's period
+  // Clocks: core and lanes scaled with the first clock's period, the ring at 100 MHz
   string test_name = "";
   real period_ns = 0.9411;
   real core_period = 0.941176;
@@ -244,8 +244,9 @@ module sdd_survivor_tb;
       ring_read(REG_STATUS, status);
       if (status[8:4] == 0) break;
     end
-    // Interface, Configuration transfer: every lane holds the defaults, none held out
-    if (status !== 16'h0000) fail($sformatf("STATUS %h after the default transfers", status));
+    // Interface, Configuration transfer: every lane holds the defaults, none held out; Register ring:
+    // REVISION 2 (release 2.0) and no ADDRESS_ERROR
+    if (status !== 16'h2000) fail($sformatf("STATUS %h after the default transfers", status));
   endtask
 
   task automatic run_traffic(input real drain_ns);
@@ -293,7 +294,7 @@ module sdd_survivor_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     scale = period_ns / 0.9411;
     core_period = 0.941176 * scale;
-    ring_period = 10.0 * scale;
+    ring_period = 10.0;  // 100 MHz in every speed grade
     lane_period = 1.070853 * scale;
     for (int l = 0; l < 4; l++) lane_phase[l] = lane_phase[l] * scale;
     lane_words[SET_FRAMES * FRAME_LINES - 1] = UNLOADED_LANE;
