@@ -6,6 +6,9 @@ THREADS ?= 8
 SLVT_SHARE ?= 0.25
 BUILD := build
 LEVELS := sdd_lane sdd_top
+# One layout of each level serves both speed grades, so the flow builds it
+# with the constraints of the faster one, grade 2 (constraints/speed_grades.json)
+FLOW_GRADE := _grade2
 
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
@@ -78,9 +81,9 @@ sdd_top_scan_outputs := scan_out
 sdd_top_early := $(BUILD)/sdd_top/synth/sdd_top.v
 
 # Hand-off views, by the constraints and the module name of each level
-sdd_lane_sdc := sdd_lane
+sdd_lane_sdc := sdd_lane$(FLOW_GRADE)
 sdd_lane_cell := sdd_lane
-sdd_top_sdc := sdd_top
+sdd_top_sdc := sdd_top$(FLOW_GRADE)
 sdd_top_cell := sdd_top
 
 # Hand-off views. The top is timed with the partition's own views at each
@@ -126,7 +129,7 @@ flow_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 stage_scripts := flow/common/eco.tcl flow/common/final.tcl flow/common/views.tcl flow/common/image.tcl \
   flow/common/small_png.py flow/common/stage_report.tcl flow/common/check_targets.tcl \
   flow/common/handoff_views.tcl flow/common/handoff_sdc.tcl flow/common/gds_cells.py
-layout_inputs = constraints/$(1).func.sdc $(filter-out $(stage_scripts),$(wildcard flow/common/* flow/$(1)/*)) tools/tools.mk
+layout_inputs = constraints/$(1)$(FLOW_GRADE).func.sdc $(filter-out $(stage_scripts),$(wildcard flow/common/* flow/$(1)/*)) tools/tools.mk
 
 # Flow stages $(2) in order, logged to $(3)
 define run_stages
@@ -152,14 +155,14 @@ define level_rules
 
 # Synthesis
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	$$(call stamp,$$(call rtl_files,$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk $$($(1)_macro_libs),$$(TOOL_VERSIONS) $$(SYNTH_DONT_USE) $$(FLAVOURS) $$(SLVT_SHARE) $$($(1)_blackboxes))
+	$$(call stamp,$$(call rtl_files,$(1)) constraints/$(1)$(FLOW_GRADE).func.sdc tools/synth.tcl tools/tools.mk $$($(1)_macro_libs),$$(TOOL_VERSIONS) $$(SYNTH_DONT_USE) $$(FLAVOURS) $$(SLVT_SHARE) $$($(1)_blackboxes))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	@test -n "$$(call rtl_files,$(1))" || { echo "designs/$(1).json lists no RTL"; exit 1; }
 	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS) \
 	SYNTH_FILES="$$(call rtl_files,$(1))" SYNTH_BLACKBOXES="$$($(1)_blackboxes)" \
 	SYNTH_LIBS="$$(SLOW_LIBS) $$($(1)_macro_libs)" SYNTH_LEFS="$$(CELL_LEFS) $$($(1)_macro_lefs)" \
-	SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_SLVT_SHARE=$$(SLVT_SHARE) SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" SYNTH_SLVT_SHARE=$$(SLVT_SHARE) SYNTH_SDC=constraints/$(1)$(FLOW_GRADE).func.sdc \
 	$$(SYNTHESIZE) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
 	@cat $(BUILD)/$(1)/synth/flavours.txt
@@ -174,13 +177,13 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
 	rm -rf $(BUILD)/$(1)/flow $(BUILD)/$(1)/{cts,route,eco,final,abstract}/inputs.sha
 	mkdir -p $$(call flow_results,$(1))
 	cp $(BUILD)/$(1)/synth/$(1).v $$(call flow_results,$(1))/1_2_yosys.v
-	cp constraints/$(1).func.sdc $$(call flow_results,$(1))/1_2_yosys.sdc
+	cp constraints/$(1)$(FLOW_GRADE).func.sdc $$(call flow_results,$(1))/1_2_yosys.sdc
 	: > $(BUILD)/$(1)/place/flow.log
 	for stage in $$(flow_stages); do \
 	  $$(call flow_make,$(1)) do-$$$$stage >> $(BUILD)/$(1)/place/flow.log 2>&1 || \
 	    { tail -30 $(BUILD)/$(1)/place/flow.log; echo "flow stage $$$$stage failed"; exit 1; }; \
 	done
-	PLACED_ODB=$$(call flow_results,$(1))/3_3_place_gp.odb PLACED_SDC=constraints/$(1).func.sdc \
+	PLACED_ODB=$$(call flow_results,$(1))/3_3_place_gp.odb PLACED_SDC=constraints/$(1)$(FLOW_GRADE).func.sdc \
 	PLACED_LIBS="$$(SLOW_LIBS) $$($(1)_macro_libs)" PLACED_OUT=$(BUILD)/$(1)/place PLACED_NAME=$(1) \
 	PLATFORM_DIR=$$(PLATFORM_DIR) $$(PNR_RUN) flow/common/placed.tcl > $(BUILD)/$(1)/place/placed.log 2>&1 || \
 	  { tail -20 $(BUILD)/$(1)/place/placed.log; exit 1; }
@@ -201,9 +204,9 @@ $(BUILD)/$(1)/equiv/proved: $(BUILD)/$(1)/place/$(1).def
 
 equiv-$(1): $(BUILD)/$(1)/equiv/proved
 
-# Constraints and taps before routing
+# Constraints and taps before routing, under the constraints that the flow builds with
 early-$(1): $$($(1)_early)
-	signoff run signoff/$(1).toml --early $$<
+	signoff run signoff/$(1)$(FLOW_GRADE).toml --early $$<
 
 # Resizing, detailed placement and the clock tree with its offsets and repairs.
 # The later stages keep their databases in the flow scripts' folder, which
@@ -213,7 +216,7 @@ $(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).def FORCE
 
 $(BUILD)/$(1)/cts/figures.txt: $(BUILD)/$(1)/cts/inputs.sha
 	$$(call run_stages,$(1),3_4_place_resized 3_5_place_dp 3_place 3_place.sdc 4_1_cts 4_cts,$(BUILD)/$(1)/cts/flow.log)
-	$$(call stage_report,$(1),$$(call flow_results,$(1))/4_cts.odb,placement,$(BUILD)/$(1)/cts,constraints/$(1).func.sdc,$$($(1)_free_ports))
+	$$(call stage_report,$(1),$$(call flow_results,$(1))/4_cts.odb,placement,$(BUILD)/$(1)/cts,constraints/$(1)$(FLOW_GRADE).func.sdc,$$($(1)_free_ports))
 
 cts-$(1): $(BUILD)/$(1)/cts/figures.txt
 
@@ -223,29 +226,29 @@ $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/figures.txt FORCE
 
 $(BUILD)/$(1)/route/figures.txt: $(BUILD)/$(1)/route/inputs.sha
 	$$(call run_stages,$(1),5_1_grt 5_2_route 5_3_fillcell 5_route 5_route.sdc,$(BUILD)/$(1)/route/flow.log)
-	$$(call stage_report,$(1),$$(call flow_results,$(1))/5_route.odb,extracted,$(BUILD)/$(1)/route,constraints/$(1).func.sdc,$$($(1)_free_ports))
+	$$(call stage_report,$(1),$$(call flow_results,$(1))/5_route.odb,extracted,$(BUILD)/$(1)/route,constraints/$(1)$(FLOW_GRADE).func.sdc,$$($(1)_free_ports))
 
 route-$(1): $(BUILD)/$(1)/route/figures.txt
 
 # Repairs of what the routed design misses, timed on extracted wires
 $(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/route/figures.txt FORCE
-	$$(call stamp,$$(call flow_results,$(1))/5_route.odb constraints/$(1).func.sdc flow/common/eco.tcl,$$(TOOL_VERSIONS) $$(ECO_MARGINS))
+	$$(call stamp,$$(call flow_results,$(1))/5_route.odb constraints/$(1)$(FLOW_GRADE).func.sdc flow/common/eco.tcl,$$(TOOL_VERSIONS) $$(ECO_MARGINS))
 
 $(BUILD)/$(1)/eco/figures.txt: $(BUILD)/$(1)/eco/inputs.sha
 	mkdir -p $(BUILD)/$(1)/eco
 	SLOW_LIBS="$$(SLOW_LIBS)" FAST_LIBS="$$(FAST_LIBS)" PLATFORM_DIR=$$(PLATFORM_DIR) FILL_CELLS="$$(FILL_CELLS)" \
 	ECO_IN=$$(call flow_results,$(1))/5_route.odb ECO_OUT=$$(call flow_results,$(1))/5_4_eco.odb ECO_OUT_DIR=$(BUILD)/$(1)/eco \
-	REPAIR_SDC_FILE=constraints/$(1).func.sdc REPAIR_FREE_PORTS="$$($(1)_free_ports)" $$(ECO_MARGINS) \
+	REPAIR_SDC_FILE=constraints/$(1)$(FLOW_GRADE).func.sdc REPAIR_FREE_PORTS="$$($(1)_free_ports)" $$(ECO_MARGINS) \
 	  $$(PNR_RUN) flow/common/eco.tcl > $(BUILD)/$(1)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/eco/eco.log; exit 1; }
 	@grep -h "FLW-097" $(BUILD)/$(1)/eco/eco.log
-	$$(call stage_report,$(1),$$(call flow_results,$(1))/5_4_eco.odb,extracted,$(BUILD)/$(1)/eco,constraints/$(1).func.sdc,$$($(1)_free_ports))
+	$$(call stage_report,$(1),$$(call flow_results,$(1))/5_4_eco.odb,extracted,$(BUILD)/$(1)/eco,constraints/$(1)$(FLOW_GRADE).func.sdc,$$($(1)_free_ports))
 
 eco-$(1): $(BUILD)/$(1)/eco/figures.txt
 
 # Final database, DEF, netlist and GDS, their route checks, and the figures
 # of each mode
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/eco/figures.txt FORCE
-	$$(call stamp,$$(call flow_results,$(1))/5_4_eco.odb constraints/$(1).*.sdc flow/common/final.tcl,$$(TOOL_VERSIONS))
+	$$(call stamp,$$(call flow_results,$(1))/5_4_eco.odb constraints/$(1)$(FLOW_GRADE).*.sdc flow/common/final.tcl,$$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/inputs.sha
 	FINAL_IN=$$(call flow_results,$(1))/5_4_eco.odb FINAL_RESULTS=$$(call flow_results,$(1)) FINAL_OUT=$(BUILD)/$(1)/final \
@@ -253,8 +256,8 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/inputs.sha
 	$$(call run_stages,$(1),gds,$(BUILD)/$(1)/final/gds.log)
 	cp $$(call flow_results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def
 	cp $$(call flow_results,$(1))/6_final.v $(BUILD)/$(1)/final/$(1).v
-	$$(call stage_report,$(1),$$(call flow_results,$(1))/6_final.odb,extracted,$(BUILD)/$(1)/final/func,constraints/$(1).func.sdc,)
-	$$(call stage_report,$(1),$$(call flow_results,$(1))/6_final.odb,extracted,$(BUILD)/$(1)/final/shift,constraints/$(1).shift.sdc,)
+	$$(call stage_report,$(1),$$(call flow_results,$(1))/6_final.odb,extracted,$(BUILD)/$(1)/final/func,constraints/$(1)$(FLOW_GRADE).func.sdc,)
+	$$(call stage_report,$(1),$$(call flow_results,$(1))/6_final.odb,extracted,$(BUILD)/$(1)/final/shift,constraints/$(1)$(FLOW_GRADE).shift.sdc,)
 	@cat $(BUILD)/$(1)/final/route_checks.txt
 	cp $$(call flow_results,$(1))/6_final.gds $$@
 
@@ -267,11 +270,11 @@ check-$(1): $(BUILD)/$(1)/final/$(1).gds
 # Views for the level above: abstract, a timing view for each corner, each
 # written in a session of its own, parasitics and netlist
 $(BUILD)/$(1)/abstract/inputs.sha: $(BUILD)/$(1)/final/$(1).gds FORCE
-	$$(call stamp,$$< constraints/$(1).func.sdc flow/common/views.tcl,$$(TOOL_VERSIONS))
+	$$(call stamp,$$< constraints/$(1)$(FLOW_GRADE).func.sdc flow/common/views.tcl,$$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/inputs.sha
 	mkdir -p $(BUILD)/$(1)/abstract
-	grep -v "^set_driving_cell" constraints/$(1).func.sdc > $(BUILD)/$(1)/abstract/$(1).view.sdc
+	grep -v "^set_driving_cell" constraints/$(1)$(FLOW_GRADE).func.sdc > $(BUILD)/$(1)/abstract/$(1).view.sdc
 	for corner in slow fast; do \
 	  if [ $$$$corner = slow ]; then libs="$$(SLOW_LIBS)"; abstract=1; else libs="$$(FAST_LIBS)"; abstract=; fi; \
 	  VIEW_LIBS="$$$$libs" VIEW_CORNER=$$$$corner VIEW_ABSTRACT=$$$$abstract VIEW_NAME=$(1) VIEW_OUT=$(BUILD)/$(1)/abstract \
@@ -382,23 +385,29 @@ test-engine:
 
 .PHONY: test-engine
 
-# Every level from a clean checkout to GDS and views, ECO 2 on the top,
-# sign-off of each, the proof of the ECO's netlist against its RTL, the
-# top's power breakdown, the own checks of the targets on the top and on the
-# top after ECO 2, and the lockstep run of the two; every step runs, and the
-# target fails if any failed
+# Sign-off of a level's layout at speed grade 2, under the grade's own
+# configuration and into a folder of its own
+define grade2_rules
+signoff-$(1)_grade2: $(BUILD)/$(1)/final/$(1).gds
+	signoff run signoff/$(1)_grade2.toml --out $(BUILD)/$(1)/signoff_grade2 -j $(THREADS)
+
+.PHONY: signoff-$(1)_grade2
+endef
+$(foreach level,$(LEVELS),$(eval $(call grade2_rules,$(level))))
+
+# Every level from a clean checkout to GDS and views, sign-off of each layout
+# at both speed grades, the top's power breakdown at both, and the own checks
+# of the targets; every step runs, and the target fails if any failed
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory final-sdd_lane views-sdd_lane final-sdd_top views-sdd_top image-sdd_lane image-sdd_top \
-	  final-sdd_top_eco2 views-sdd_top_eco2 image-sdd_top_eco2 || status=1; \
+	$(MAKE) --no-print-directory final-sdd_lane views-sdd_lane final-sdd_top views-sdd_top image-sdd_lane image-sdd_top || status=1; \
 	$(MAKE) --no-print-directory signoff-sdd_lane || status=1; \
+	$(MAKE) --no-print-directory signoff-sdd_lane_grade2 || status=1; \
 	$(MAKE) --no-print-directory signoff-sdd_top || status=1; \
-	$(MAKE) --no-print-directory signoff-sdd_top_eco2 || status=1; \
-	$(MAKE) --no-print-directory equiv-sdd_top_eco2 || status=1; \
+	$(MAKE) --no-print-directory signoff-sdd_top_grade2 || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
+	$(MAKE) --no-print-directory power-breakdown-grade2 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts-eco2 || status=1; \
-	$(MAKE) --no-print-directory eco2-lockstep || status=1; \
 	exit $$status
 
 .PHONY: signoff

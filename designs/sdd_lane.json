@@ -42,7 +42,7 @@
   "model": "model/sdd_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/sdd_lane/config.mk", "sdc": ["constraints/sdd_lane.func.sdc"]},
+  "flow": {"config": "flow/sdd_lane/config.mk", "sdc": ["constraints/sdd_lane_grade2.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

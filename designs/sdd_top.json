@@ -121,7 +121,7 @@
   "flow": {
     "config": "flow/sdd_top/config.mk",
     "sdc": [
-      "constraints/sdd_top.func.sdc"
+      "constraints/sdd_top_grade2.func.sdc"
     ]
   },
   "goal": {

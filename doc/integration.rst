@@ -63,6 +63,18 @@ passed on both tops, so release 1.4 is signed off. Figures of release 1.3's
 layouts come from run 17, whose DEFs run 18 built again. The top keeps the
 ports, pins and outline of release 1.2 (run 14).
 
+The sources after release 1.4 prepare release 2.0, one die for both speed
+grades (*Balakar-SDD specification*, Speed grades): ECO 2 is part of the
+RTL, ``STATUS`` [15:12] ``REVISION`` reads 2, and the layouts are built with
+grade 2's constraints, 1.125 GHz core and 988.77 MHz lane clocks. The new
+die keeps release 1.2's ports, pins, pin order and outline, and the
+partition keeps its outline, so a chip floorplan made for release 1.x takes
+it; its scan chains and every mask differ from release 1.4's, so the chip's
+test program tells the two apart by ``REVISION``. Until release 2.0 is
+signed off these notes hold for release 1.4, whose views ``make views``
+writes on its commit 8e3d77a; views built on later commits are not
+released (run 19 read grade 2's paths on them).
+
 
 Outline and layers
 ==================

@@ -57,11 +57,11 @@ inputs`_).
        the cross-check, and writes ``doc/offsets.rst``
    * - ``target-ir``
      - ``scripts/targets/ir_drop.py``
-     - ``sdd_top`` with ``sdd_lane``
+     - ``sdd_top`` with ``sdd_lane``, at both speed grades
      - each level's sign-off ``report.json``
    * - ``target-flat``
      - ``scripts/targets/flat_timing.py``
-     - ``sdd_top``, flat
+     - ``sdd_top``, flat, at both speed grades
      - final netlists and parasitics, both modes
    * - ``target-scan``
      - ``tb/scan/scan_shift.py``
@@ -89,34 +89,21 @@ too, which gives an early look before the top is routed. Its insertion then
 starts at the partition's clock pin, so it is only a lower bound of the
 figure that counts.
 
-The top after ECO 2
--------------------
+Speed grades
+------------
 
-``make signoff-scripts-eco2`` runs the top's checks again on the top after
-ECO 2 (level ``sdd_top_eco2``): SLVT share, hold buffers, insertion, skew,
-offsets with their cross-check, drop, flat timing, the scan shift and the
-four-state reset. The scan shift takes the chain lengths from the ECO stage's
-own chain report, which traces every chain from its scan input to its scan
-output through the final database, so chain 21 is shifted as 362 flops and
-not inverted.
+One layout of each level serves both speed grades, so ``levels.json`` also
+describes ``sdd_lane_grade2`` and ``sdd_top_grade2``: the same layouts with
+grade 2's constraints and sign-off reports. ``target-flat`` and
+``target-ir``, the checks that depend on the clocks, run on ``sdd_top`` and
+``sdd_top_grade2``; the others do not depend on the clock periods and run
+once. ``make paths`` (``scripts/targets/path_classes.py``) reads the worst
+paths of all four by class, each flat at SS for setup and FF for hold, and
+estimates from the SS Liberty how much SLVT would close each class; it
+passes only where no class has a failing endpoint.
 
-The ECO stage stops on its own when release 1.3's database is not the one it
-was written for (a net of the change not driven by the cell pin it names),
-when a cell is not where release 1.3 placed it, when a chain is not as long
-as in release 1.3 (one flop longer for the ring domain), and when the router
-leaves a changed net without wires. Each of these was seen to stop the stage
-on a planted case (run 18).
-
-``make eco2-lockstep`` (``eco/eco2_ring_error/lockstep``) runs the released
-testbench, every run of the top's design description, on release 1.3's final
-netlist and compares the ECO's final netlist with it at both edges of every
-clock, port by port. Only ``ring_out_data`` bits [15:12] and [9] of a
-response to address 0x02 may differ. The bench's checks are made on release
-1.3's top, since the released bench expects ``STATUS`` without ``REVISION``,
-and every run must still end in BENCH PASS. With ``--plant PORT`` the script
-turns the buffer of that output into an inverter, and with ``--plant-in
-status`` or ``other`` only within or outside ``STATUS`` responses. Each such
-planted change made every run fail (run 18).
+The checks of the top after ECO 2 (release 1.4) stand in this file's
+history: release 1.4 is rebuilt, checks included, on its commit 8e3d77a.
 
 Limits
 ======

@@ -82,6 +82,43 @@ this case and measures output symbols over core cycles in steady state across
 whole frames. It must show at least 25.0.
 
 
+Speed grades
+------------
+
+The block is offered for lanes at 28.125 GBd as well, 5.9% above the
+mission's 26.5625 GBd. The clocks keep their ratios to the line rate, so
+the frame, the cycles of a frame and the throughput of 25 symbols a core
+cycle stay as above, and one layout of each level serves both grades: a
+part is sold at either after test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Grade 1, 26.5625 GBd
+     - Grade 2, 28.125 GBd
+   * - ``core_clk``
+     - 1.0625 GHz (941.2 ps), setup uncertainty 28 ps
+     - 1.125 GHz (888.9 ps), setup uncertainty 27 ps
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 933.84 MHz (1070.8 ps), setup uncertainty 32 ps
+     - 988.77 MHz (1011.3 ps), setup uncertainty 31 ps
+   * - ``ring_clk`` and scan shift
+     - 100 MHz
+     - 100 MHz
+
+Setup uncertainty is 3% of the period, rounded up; hold uncertainty stays
+8 ps. The port budgets stay in nanoseconds, since the neighbouring blocks
+keep theirs: lane inputs 480 ps max and 50 ps min, LLR outputs 380 ps, the
+ring 4.5 ns each way. The register files are taken at 3.2 mW each at grade
+2, 3 mW scaled by the core clock and rounded up. Every other target is the
+same at both grades. The maximum delay on every clock domain crossing is
+grade 2's core period in both grades, since one grade 1 period exceeds a
+grade 2 period. The layouts are built with grade 2's constraints; grade 1
+is signed off on a layout when ``sdd_lane`` and ``sdd_top`` pass, grade 2
+when ``sdd_lane_grade2`` and ``sdd_top_grade2`` pass as well.
+
+
 Lane partition
 ==============
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Checks of every landing: model, testbench, partition flow through placement, equivalence, early sign-off
+# Checks of every landing: model, constraints of each speed grade, testbench,
+# partition flow through placement, equivalence, early sign-off
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,19 +40,24 @@ step model-tests python3 -m unittest discover -s model
 step model-vectors python3 model/gen_cases.py --check
 step model-map python3 model/check_map.py --self-test
 
+# Constraints and design descriptions of both speed grades against their table,
+# and the comparison on its planted faults
+step speed-grades python3 scripts/speed_grades.py --check
+step speed-grades-faults python3 scripts/speed_grades.py --self-test
+
 # Engine unit testbench
 step engine make test-engine
 
-# Testbench, coverage and mutants on the RTL
+# Testbench, coverage and mutants on the RTL, which is one for both speed
+# grades, under the mission's configuration; the lock and the design's
+# description under the other three
 step bench-top signoff_passes build/ci/bench-top.log run signoff/sdd_top.toml --only lock,design,bench,coverage,mutants --out build/ci/bench-top
-# The top after ECO 2: its patched copy of the sources, and the testbench,
-# coverage and mutants on it, the mutants drawn in the ring node
-step eco2-sources make eco2-sources
-step bench-eco2 signoff_passes build/ci/bench-eco2.log run signoff/sdd_top_eco2.toml --only lock,design,bench,coverage,mutants \
-  --out build/ci/bench-eco2
-step lock-lane signoff_passes build/ci/lock-lane.log run signoff/sdd_lane.toml --only lock,design --out build/ci/lock-lane
+for config in sdd_top_grade2 sdd_lane sdd_lane_grade2; do
+  step "lock-$config" signoff_passes "build/ci/lock-$config.log" run "signoff/$config.toml" --only lock,design --out "build/ci/lock-$config"
+done
 
-# Partition through global placement, equivalence, early sign-off and floorplan checks
+# Partition through global placement, equivalence, early sign-off under speed
+# grade 2's configurations, with which the flow builds, and floorplan checks
 step flow make THREADS="$THREADS" place-sdd_lane equiv-sdd_lane early-sdd_lane synth-sdd_top early-sdd_top \
   check-floorplan check-floorplan-faults check-floorplan-top-case
 

@@ -7,7 +7,7 @@ project := $(abspath $(flow_level)/../..)
 export PLATFORM = asap7
 export DESIGN_NAME = sdd_lane
 export DESIGN_NICKNAME = sdd_lane
-export SDC_FILE = $(project)/constraints/sdd_lane.func.sdc
+export SDC_FILE = $(project)/constraints/sdd_lane_grade2.func.sdc
 
 # Libraries: RVT and LVT, timed at the slow and the fast corner
 export ASAP7_USE_VT ?= RVT LVT
@@ -16,8 +16,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# Floorplan
+# Floorplan. The outline of release 1.1 (84.458 x 84.62 um, 7,146.8 um2), sized
+# then at 58% utilization, is kept for both speed grades, so that the top's
+# floorplan and pins stay; the core may fill up to 62%.
 export CORE_UTILIZATION = 58
+export KEPT_CORE_SIZE = 82.458 82.62
+export KEPT_CORE_MAX_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 1
 export POST_FLOORPLAN_TCL = $(flow_level)/floorplan.tcl
@@ -41,7 +45,7 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 # Timing repair at both corners, with margins for the extracted wires. The
 # repairs after the tree read the functional constraints with scan_en free,
 # so that the shift paths get hold repair too.
-export REPAIR_SDC_FILE = $(project)/constraints/sdd_lane.func.sdc
+export REPAIR_SDC_FILE = $(project)/constraints/sdd_lane_grade2.func.sdc
 export REPAIR_FREE_PORTS = scan_en
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

@@ -1,4 +1,5 @@
-# Lane partition outline, sized for the netlist with its scan flops
+# Lane partition outline: the kept core of KEPT_CORE_SIZE, or else one sized
+# for the netlist with its scan flops
 
 source [file join [file dirname [info script]] .. common scan_swap.tcl]
 
@@ -19,6 +20,16 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 set side [expr {sqrt($area / $utilization)}]
 set core_width [expr {ceil($side / $site_width) * $site_width}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]
+
+# A kept outline must hold the netlist at no more than the most utilization
+if {[info exists ::env(KEPT_CORE_SIZE)] && $::env(KEPT_CORE_SIZE) != ""} {
+  lassign $::env(KEPT_CORE_SIZE) core_width core_height
+  set most [expr {$::env(KEPT_CORE_MAX_UTILIZATION) / 100.0}]
+  if {$area > $most * $core_width * $core_height} {
+    utl::error FLW 912 [format "cell area %.1f um2 fills the kept core of %.3f x %.3f um above %.0f%%" \
+      $area $core_width $core_height [expr {100.0 * $most}]]
+  }
+}
 
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]

@@ -7,7 +7,7 @@ project := $(abspath $(flow_level)/../..)
 export PLATFORM = asap7
 export DESIGN_NAME = sdd_top
 export DESIGN_NICKNAME = sdd_top
-export SDC_FILE = $(project)/constraints/sdd_top.func.sdc
+export SDC_FILE = $(project)/constraints/sdd_top_grade2.func.sdc
 
 # Libraries: RVT and LVT, timed at the slow and the fast corner
 export ASAP7_USE_VT = RVT LVT
@@ -67,7 +67,7 @@ export PLACE_DENSITY = 0.60
 # Timing repair at both corners, with room for the extracted wires. The
 # repairs after the tree read the functional constraints with scan_en free,
 # so that shift paths get hold repair too.
-export REPAIR_SDC_FILE = $(project)/constraints/sdd_top.func.sdc
+export REPAIR_SDC_FILE = $(project)/constraints/sdd_top_grade2.func.sdc
 export REPAIR_FREE_PORTS = scan_en
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

@@ -38,7 +38,7 @@ $(top_partition_view)/sdd_lane_typical.lib: $(top_view)/sdd_lane.lef flow/sdd_to
 	VIEW_SDC=$(top_view)/sdd_lane.view.sdc VIEW_SPEF=$(top_view)/sdd_lane.spef VIEW_OUT=$@ \
 	  $(PNR_RUN) flow/sdd_top/partition_typical.tcl > $(@D)/typical.log 2>&1 || { tail -20 $(@D)/typical.log; exit 1; }
 
-signoff-sdd_top: $(top_partition_view)/sdd_lane_typical.lib
+signoff-sdd_top signoff-sdd_top_grade2: $(top_partition_view)/sdd_lane_typical.lib
 
 # The partition's views. The top is placed again when they change.
 $(BUILD)/sdd_top/view.sha: $(top_view)/sdd_lane.lef FORCE
@@ -59,7 +59,7 @@ $(BUILD)/sdd_top/placed/figures.txt: $(BUILD)/sdd_top/place/sdd_top.def flow/sdd
 	mkdir -p $(@D)
 	$(call run_stages,sdd_top,3_4_place_resized 3_5_place_dp,$(@D)/flow.log)
 	TOP_SLOW_LIBS="$(top_slow_libs)" TOP_REPORT_ODB=$(top_results)/3_5_place_dp.odb TOP_REPORT_OUT=$(@D) \
-	TOP_REPORT_SDC=constraints/sdd_top.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	TOP_REPORT_SDC=constraints/sdd_top$(FLOW_GRADE).func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) flow/sdd_top/placed_report.tcl > $(@D)/report.log 2>&1 || { tail -20 $(@D)/report.log; exit 1; }
 	IMAGE_DEF=$(@D)/sdd_top.def IMAGE_LEFS="$(top_lefs)" IMAGE_OUT=$(@D)/sdd_top.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/sdd_top/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
@@ -71,7 +71,7 @@ placed-sdd_top: $(BUILD)/sdd_top/placed/figures.txt
 # Clock figures of a stage's database $(1) with wires $(2) into the folder $(3)
 define top_clock_report
 TOP_SLOW_LIBS="$(top_slow_libs)" TOP_FAST_LIBS="$(top_fast_libs)" TOP_REPORT_ODB=$(1) TOP_REPORT_WIRES=$(2) \
-TOP_REPORT_OUT=$(3) TOP_REPORT_SDC=constraints/sdd_top.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+TOP_REPORT_OUT=$(3) TOP_REPORT_SDC=constraints/sdd_top$(FLOW_GRADE).func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 SDD_LANE_LIB_SLOW=$(top_view)/sdd_lane_slow.lib SDD_LANE_LIB_FAST=$(top_view)/sdd_lane_fast.lib \
   $(PNR_RUN) flow/sdd_top/clock_report.tcl > $(3)/clock_report.log 2>&1 || { tail -20 $(3)/clock_report.log; exit 1; }
 @cat $(3)/clock_plan.rpt
@@ -110,6 +110,11 @@ power-breakdown: $(BUILD)/sdd_top/final/sdd_top.gds
 	python3 scripts/power_breakdown.py --signoff $(BUILD)/sdd_top/signoff --netlist $(BUILD)/sdd_top/final/sdd_top.v \
 	  --run "$(if $(RUN),$(RUN),this build)" --out doc/power.rst $(power_before)
 
+# The same at speed grade 2, from the top's run under grade 2's configuration
+power-breakdown-grade2: $(BUILD)/sdd_top/final/sdd_top.gds
+	python3 scripts/power_breakdown.py --grade2 --signoff $(BUILD)/sdd_top/signoff_grade2 \
+	  --netlist $(BUILD)/sdd_top/final/sdd_top.v --run "$(if $(RUN),$(RUN),this build)" --out doc/power_grade2.rst
+
 # The breakdown on its planted case, a table that misses a row
 power-breakdown-case:
 	! python3 scripts/power_breakdown.py --signoff tests/cases/power_breakdown_bad/signoff \
@@ -118,4 +123,4 @@ power-breakdown-case:
 	grep -qF "$$(cat tests/cases/power_breakdown_bad/expected.txt)" $(BUILD)/power_breakdown_bad.log
 	test ! -e $(BUILD)/power_breakdown_bad.rst
 
-.PHONY: power-breakdown power-breakdown-case
+.PHONY: power-breakdown power-breakdown-grade2 power-breakdown-case

@@ -5,7 +5,7 @@ top_final := $(BUILD)/sdd_top/final/sdd_top.gds
 level_views := $(BUILD)/sdd_lane/abstract/sdd_lane.lef $(BUILD)/sdd_top/abstract/sdd_top.lef
 
 # The checks take the router, the simulator and the libraries from the environment
-target_runs := $(addprefix target-,$(TARGET_CHECKS)) scripts-faults
+target_runs := $(addprefix target-,$(TARGET_CHECKS)) scripts-faults paths
 $(target_runs): export PNR_RUN := $(PNR_RUN)
 $(target_runs): export SIMULATE := $(SIMULATE)
 $(target_runs): export SLOW_LIBS := $(SLOW_LIBS)
@@ -40,12 +40,14 @@ target-offsets: $(level_views)
 	python3 scripts/targets/clock_offsets.py sdd_top --table doc/offsets.rst $(table_run) \
 	  --cross-check $(OFFSET_CROSS_PIN) --cross-spef $(OFFSET_CROSS_SPEF)
 
-# Reads both levels' sign-off reports, so both sign-off runs come first
+# Reads both levels' sign-off reports at each speed grade, so the four
+# sign-off runs come first
 target-ir:
-	python3 scripts/targets/ir_drop.py sdd_top
+	python3 scripts/targets/ir_drop.py sdd_top sdd_top_grade2
 
+# Flat timing depends on the clocks, so it runs at both speed grades
 target-flat: $(level_views)
-	python3 scripts/targets/flat_timing.py sdd_top
+	python3 scripts/targets/flat_timing.py sdd_top sdd_top_grade2
 
 target-scan: $(lane_final) $(top_final)
 	python3 tb/scan/scan_shift.py sdd_lane sdd_top
@@ -53,51 +55,15 @@ target-scan: $(lane_final) $(top_final)
 target-reset: $(top_final)
 	python3 tb/reset/reset_x.py sdd_top
 
-# The checks of the top again on the top after ECO 2, whose own sign-off run
-# comes first for the drop and the cross-check of the bank lead
-ECO2_CHECKS := slvt hold insertion skew offsets ir flat scan reset
-eco2_final := $(BUILD)/sdd_top_eco2/final/sdd_top_eco2.gds
-eco2_views := $(level_views) $(BUILD)/sdd_top_eco2/abstract/sdd_top_eco2.spef
-eco2_runs := $(addprefix eco2-target-,$(ECO2_CHECKS))
-$(eco2_runs): export PNR_RUN := $(PNR_RUN)
-$(eco2_runs): export SIMULATE := $(SIMULATE)
-$(eco2_runs): export SLOW_LIBS := $(SLOW_LIBS)
-$(eco2_runs): export FAST_LIBS := $(FAST_LIBS)
-$(eco2_runs): export CELL_LEFS := $(CELL_LEFS)
-$(eco2_runs): export PLATFORM_DIR := $(PLATFORM_DIR)
+# Worst paths of each level by class, at both speed grades on the same
+# layouts, with the SLVT share that would close each class; it passes only
+# where no class fails
+PATH_LEVELS ?= sdd_lane sdd_lane_grade2 sdd_top sdd_top_grade2
 
-eco2-target-slvt: $(eco2_final)
-	python3 scripts/targets/slvt_share.py sdd_top_eco2
+paths: $(level_views)
+	python3 scripts/targets/path_classes.py $(PATH_LEVELS)
 
-eco2-target-hold: $(eco2_final)
-	python3 scripts/targets/hold_buffers.py sdd_top_eco2
-
-eco2-target-insertion: $(eco2_views)
-	python3 scripts/targets/clock_insertion.py sdd_top_eco2
-
-eco2-target-skew: $(eco2_views)
-	python3 scripts/targets/clock_skew.py sdd_top_eco2
-
-eco2-target-offsets: $(eco2_views)
-	python3 scripts/targets/clock_offsets.py sdd_top_eco2 --cross-check $(OFFSET_CROSS_PIN) \
-	  --cross-spef $(BUILD)/sdd_top_eco2/signoff/parasitics/FF.spef
-
-eco2-target-ir:
-	python3 scripts/targets/ir_drop.py sdd_top_eco2
-
-eco2-target-flat: $(eco2_views)
-	python3 scripts/targets/flat_timing.py sdd_top_eco2
-
-eco2-target-scan: $(lane_final) $(eco2_final)
-	python3 tb/scan/scan_shift.py sdd_top_eco2
-
-eco2-target-reset: $(eco2_final)
-	python3 tb/reset/reset_x.py sdd_top_eco2
-
-signoff-scripts-eco2:
-	status=0; for check in $(ECO2_CHECKS); do $(MAKE) --no-print-directory eco2-target-$$check || status=1; done; exit $$status
-
-.PHONY: signoff-scripts-eco2 $(eco2_runs)
+.PHONY: paths
 
 # Every check runs, and the target fails if any of them failed
 signoff-scripts:

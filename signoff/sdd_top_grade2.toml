@@ -1,34 +1,34 @@
-# The top after ECO 2 (the ring's address error flag and the metal revision),
-# on release 1.3's routed top, metal layers only
-include = ["signoff/sdd_top.limits.toml", "flow/sdd_top/bumps.toml"]
-design = "build/sdd_top_eco2/src/designs/sdd_top_eco2.json"
+# The top's layout at speed grade 2, lanes at 28.125 GBd: the same layout as
+# signoff/sdd_top.toml judges at the mission's clocks
+include = ["signoff/sdd_top_grade2.limits.toml", "flow/sdd_top/bumps.toml"]
+design = "designs/sdd_top_grade2.json"
 
-# The patched RTL, synthesized whole, and the layout of the ECO stage
 [files]
-synth = "build/sdd_top_eco2/synth/sdd_top.v"
-def = "build/sdd_top_eco2/final/sdd_top_eco2.def"
-gds = "build/sdd_top_eco2/final/sdd_top_eco2.gds"
+synth = "build/sdd_top/synth/sdd_top.v"
+def = "build/sdd_top/final/sdd_top.def"
+gds = "build/sdd_top/final/sdd_top.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
-# The hardened partition, by the views of its routed layout and its own run.
+# The hardened partition, by the views of its routed layout and its own run
+# at speed grade 2.
 # Its typical view is written by the top's rules (flow/sdd_top/rules.mk).
 [[macro]]
 name = "sdd_lane"
 lef = "build/sdd_lane/abstract/sdd_lane.lef"
 gds = "build/sdd_lane/final/sdd_lane.gds"
 lib = { slow = "build/sdd_lane/abstract/sdd_lane_slow.lib", typical = "build/sdd_top/partition_view/sdd_lane_typical.lib", fast = "build/sdd_lane/abstract/sdd_lane_fast.lib" }
-report = "build/sdd_lane/signoff/report.json"
+report = "build/sdd_lane/signoff_grade2/report.json"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sdd_top.func.sdc"]
+sdc = ["constraints/sdd_top_grade2.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sdd_top.shift.sdc"]
+sdc = ["constraints/sdd_top_grade2.shift.sdc"]
 
 # Scan ports take their domain's data budget in func
 [[timing.port]]
@@ -111,94 +111,23 @@ from = ["u_fifo*.g_row[*].entry"]
 to = ["u_fifo*.rd_data", "u_fifo*.rd_frame_start"]
 reason = "a FIFO word is read only after the synchronized write pointer shows it written"
 
-# Release 1.3's top as the build writes it. Every cell keeps its master and
-# place, fill included, and the wires and vias from V4 up stay as released, so
-# that the change needs new masks for M1 to M4 and V0 to V3 alone.
+# The die and the pins of release 1.2's top, which a respin must keep. Its
+# cells, nets, clock tree and routing are built again.
 [frozen]
-start = "build/sdd_top/final/sdd_top.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V4", "V5", "V6", "V7", "V8", "V9", "M5", "M6", "M7", "M8", "M9"]
-reason = "ECO 2 is a change of the metal layers on release 1.3's base layers"
+start = "signoff/released/sdd_top_1.2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top is implemented again from its RTL with lane erasure, so only its boundary is kept"
 
-# The ECO must draw no more than release 1.2 in the workload run
+# Release 1.2's 189.2 mW less its register files' allowance of 16 x 3.0 mW,
+# scaled by the core clock's ratio of 1.125 to 1.0625 GHz, plus grade 2's
+# allowance of 16 x 3.2 mW: (189.2 - 48.0) x 1.125 / 1.0625 + 51.2 = 200.7 mW
 [[goal]]
 figure = "power_mw"
-max = 189.2
+max = 200.7
 
-# The ECO's own targets: a change of the metal layers alone, on no more nets
-# than the spare logic needs. The one cell added and the one removed are the
-# spare flop under the name of its register, which base_layers shows to be
-# the same cell in the same place.
-[[goal]]
-figure = "cells_added"
-max = 1
-
-[[goal]]
-figure = "cells_removed"
-max = 1
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
-
-# Directed bench beside the main one, from the patched copy: a frame that
-# needs the fourth frame slot
+# Directed bench beside the main one: a frame that needs the fourth frame slot
 [[extra_bench]]
 top = "sdd_survivor_tb"
-files = ["build/sdd_top_eco2/src/tb/extra/sdd_survivor_tb.sv"]
+files = ["tb/extra/sdd_survivor_tb.sv"]
 timescale = "1ns/1fs"
 plusargs = ["+test=slots"]
-
-# Mutants fall on the ring node, the only module that the ECO changes, and
-# on the top module, which sign-off cannot keep
-[[mutants.keep]]
-module = "sdd_sync"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_reset_sync"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_async_fifo"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_lane_if"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_write_xbar"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_sram_bank"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_read_xbar"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_frame_seq"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_lane_erase"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_erase_register"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "sdd_lane"
-reason = "unchanged by ECO 2"

@@ -1,0 +1,58 @@
+# The partition's layout at speed grade 2, lanes at 28.125 GBd: the same
+# layout as signoff/sdd_lane.toml judges at the mission's clocks
+include = "signoff/sdd_lane_grade2.limits.toml"
+design = "designs/sdd_lane_grade2.json"
+
+[files]
+synth = "build/sdd_lane/synth/sdd_lane.v"
+def = "build/sdd_lane/final/sdd_lane.def"
+gds = "build/sdd_lane/final/sdd_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sdd_lane_grade2.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdd_lane_grade2.shift.sdc"]
+
+# Partition budgets, from the top's with a tenth of the lane period for top wiring
+[[timing.port]]
+name = ["sym_*", "cfg_*", "rst_n", "scan_en"]
+input_ns = [0.02, 0.16]
+
+[[timing.port]]
+name = ["llr_*", "discard_gray"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.02, 0.16]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.05, 3.5]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan flops and chains are added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
