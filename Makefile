@@ -129,7 +129,8 @@ flow_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 stage_scripts := flow/common/eco.tcl flow/common/final.tcl flow/common/views.tcl flow/common/image.tcl \
   flow/common/small_png.py flow/common/stage_report.tcl flow/common/check_targets.tcl \
   flow/common/handoff_views.tcl flow/common/handoff_sdc.tcl flow/common/gds_cells.py
-layout_inputs = constraints/$(1)$(FLOW_GRADE).func.sdc $(filter-out $(stage_scripts),$(wildcard flow/common/* flow/$(1)/*)) tools/tools.mk
+layout_inputs = constraints/$(1)$(FLOW_GRADE).func.sdc $(filter-out $(stage_scripts),$(wildcard flow/common/* flow/$(1)/*)) tools/tools.mk \
+  $(wildcard signoff/released/$(1)_*.def)
 
 # Flow stages $(2) in order, logged to $(3)
 define run_stages

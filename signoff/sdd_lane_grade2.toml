@@ -50,6 +50,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The outline and pins of release 1.1's partition, on which the top's
+# floorplan and pins rest. Its cells, nets, clock tree and routing are built
+# again.
+[frozen]
+start = "signoff/released/sdd_lane_1.1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "one die serves both speed grades, so the partition keeps release 1.1's outline and pins, which the top's pins face"
+
 # Scan flops and chains are added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

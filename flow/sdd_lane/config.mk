@@ -22,6 +22,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export CORE_UTILIZATION = 58
 export KEPT_CORE_SIZE = 82.458 82.62
 export KEPT_CORE_MAX_UTILIZATION = 62
+# Pins of release 1.1 too, which the top's pins face (released_pins.py)
+export KEPT_PINS_DEF = $(project)/signoff/released/sdd_lane_1.1.def
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 1
 export POST_FLOORPLAN_TCL = $(flow_level)/floorplan.tcl
