@@ -184,7 +184,7 @@ def check(report, entry, args, work):
     own_count = instance_count(entry)
     partition_count = None
     if entry["kind"] == "top":
-        lane = target.level(entry["partition"])
+        lane = target.level(entry["partition"], args.levels)
         partition_count = instance_count(lane)
     print(f"note  {entry['name']}: SLVT over RVT/LVT delay at SS, median {median:.3f} over {len(ratios)} cells; "
           f"{own_count} instances of the level" + (f", {partition_count} of the partition" if partition_count else ""))

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] load_timing.tcl]
 set out $::env(TARGET_OUT)
 set classes $::env(TARGET_CLASSES)
 set most_ends 4000
-set hold_margin 30
+set hold_margin 60
 
 # The ports that have their own class, by pattern
 proc class_objects {kind patterns} {
@@ -28,7 +28,7 @@ puts $table [join {class check corner slack_ps failing ends_read startpoint endp
 set cells_out [open $out/class_cells.tsv w]
 puts $cells_out [join {class check endpoint slack_ps instance cell delay_ps} \t]
 set profile [open $out/class_ends.tsv w]
-puts $profile [join {class check endpoint slack_ps} \t]
+puts $profile [join {class check startpoint endpoint slack_ps} \t]
 
 foreach class $classes {
   lassign $class name check corner selectors
@@ -61,8 +61,10 @@ foreach class $classes {
     }
   }
   set file [string map {" " _} $name]_${check}
+  # The worst path alone, between its own start and end points
   with_output_to_variable text {
-    report_checks -path_delay $delay -scenes $corner {*}$options -group_path_count 1 -endpoint_path_count 1 \
+    report_checks -path_delay $delay -scenes $corner -from [get_property $least startpoint] \
+      -to [get_property $least endpoint] -group_path_count 1 -endpoint_path_count 1 \
       -format full_clock_expanded -digits 1 -fields {fanout}
   }
   set channel [open $out/$file.rpt w]
@@ -79,7 +81,8 @@ foreach class $classes {
   foreach end $near {
     set endpoint [get_full_name [get_property $end endpoint]]
     set slack [get_property $end slack]
-    puts $profile [join [list $name $check $endpoint [format %.2f $slack]] \t]
+    puts $profile [join [list $name $check [get_full_name [get_property $end startpoint]] $endpoint \
+      [format %.2f $slack]] \t]
     if {$slack >= 0} {
       continue
     }
