@@ -1,4 +1,4 @@
-# Keep-out and scan chains after the timing-driven global placement
+# Keep-out, port buffers and scan chains after the timing-driven global placement
 
 source [file join [file dirname [info script]] outline.tcl]
 
@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
   incr moved
 }
 utl::info FLW 975 "$moved cells moved out of the keep-out"
+
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
