@@ -385,6 +385,90 @@ ECO 2 adds the ring's address error flag and the metal revision on release
        sign-off cannot keep).
      - the CI log (``bench-eco2``)
 
+Review of speed grade 2
+=======================
+
+Speed grade 2 offers the block for lanes at 28.125 GBd on the die of release
+2.0, which serves both grades. Its review worked seven cases through the
+plan before the layouts were built again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - A power bound that forgets the register files' allowance. Sign-off
+       adds 3.2 mW for each bank to the grade 2 figure. Release 1.2's 189.2
+       mW scaled as a whole by the clock ratio (200.3 mW) scales its 48 mW
+       allowance to 50.8 mW where sign-off adds 51.2 mW, so it would leave
+       the logic 0.4 mW less than the scaled figure means.
+     - ``signoff/sdd_top_grade2.toml`` bounds ``power_mw`` at 200.7 mW:
+       release 1.2's figure without its 16 x 3.0 mW, scaled by 1.125 / 1.0625,
+       plus 16 x 3.2 mW. ``signoff/sdd_top.toml`` keeps 189.2 mW at grade 1's
+       clocks on the same layout.
+     - sign-off's goals check at both grades (run 19: 199.32 mW against 200.7 mW at grade 2 and 188.48 mW against 189.2 mW at grade 1)
+   * - G2
+     - serious
+     - The bench's ring clock scaled with ``+period_ns``. At grade 2's period
+       the bench drove the ring at 9.44 ns, faster than the 10 ns of every
+       constraint, which sign-off's power check refuses, and the drop check
+       with it.
+     - The bench holds ``ring_clk`` at 10 ns whatever ``+period_ns`` gives;
+       the core and lane clocks keep their ratio.
+     - every bench run at ``+period_ns`` 0.9411 and 0.8888 (``signoff run
+       --only bench`` on ``sdd_top.toml`` and ``sdd_top_grade2.toml``, both
+       PASS), and the power and drop checks at grade 2 (run 19: the workload drives the ring at 10 ns and both pass)
+   * - G3
+     - serious
+     - Clock figures judged before routing. In run 17 the offsets, the bank
+       lead and the insertion moved by more than their margins between global
+       route and the routed top, so a reading at placement would mislead.
+     - The first grade 2 build takes the top through the clock trees and
+       routing, and the own checks judge bank lead, macro skew and insertion
+       on the routed top.
+     - the own checks on run 19's routed top (run 19: insertion 339.3 ps and every macro but one within 15 ps pass; lane 2's banks lead by only 24.4 to 26.2 ps at FF and ``u_bank11`` is 15.0 ps off, which stay open)
+   * - G4
+     - serious
+     - The flat deficit. Release 1.3's layout, timed flat at grade 2, misses
+       setup by about 18 ps on the lane clocks' decision-register paths.
+     - The partition is built with grade 2's constraints, so its repairs see
+       the shorter lane period.
+     - ``make paths`` on release 1.3's layout at grade 2 (-17.2 ps, 388
+       endpoints into the decision registers) and on run 19's (+35.5 ps, no failing endpoint)
+   * - G5
+     - moderate
+     - One verdict for two grades. A layout that passes at grade 1 but not
+       at grade 2 could be read as signed off for both, and a release 1.4
+       part could no longer be rebuilt once its ECO stage left the build.
+     - The README gives each grade's verdict: grade 1 when ``sdd_lane`` and
+       ``sdd_top`` pass, grade 2 when all four pass. It names commit 8e3d77a
+       as the one that rebuilds release 1.4 with its DEFs, and run 18 as its
+       sign-off.
+     - the README
+   * - G6
+     - serious
+     - A crossing bound of one grade 1 core period (941 ps), which exceeds a
+       grade 2 period, so a crossing could take more than a cycle of the
+       faster clock.
+     - Every crossing's maximum delay is grade 2's core period, 888 ps, in
+       both grades, written from one table.
+     - the constraints (``scripts/speed_grades.py --check`` in CI) and
+       sign-off's crossings and exceptions checks at both grades (run 19, both PASS)
+   * - G7
+     - moderate
+     - Two dies under one revision. Release 2.0's scan chains and every mask
+       differ from release 1.4's, so a test program that read 1 on both
+       would load the wrong patterns.
+     - ``STATUS`` [15:12] ``REVISION`` reads 2 on the new die.
+     - the bench, which checks ``REVISION`` in every ``STATUS`` response and
+       fails in every run on an RTL that reads 1
+
 Known limit
 ===========
 

@@ -7,7 +7,9 @@ modes, in ps, so a positive WNS means setup is met. Setup is worst at SS and
 hold at FF. Figures after routing come from sign-off where it
 ran, and otherwise from the flow's own extraction. Overflow is that of the
 final global route, and the DRC count is the router's checker and then the
-kit's deck. Area is the standard-cell area without fill, taps and decaps.
+kit's deck. Area is the standard-cell area without fill, taps and decaps. From run 19 on, one layout of each
+level serves two speed grades, and each level's row at grade 1 is followed by
+its grade 2 configuration's on the same layout.
 
 ===  ========================  =========  ===  ====  ========  =======  =========
 Run  Stage reached             WNS        TNS  Hold  Overflow  DRC      Area um2
@@ -38,4 +40,8 @@ Run  Stage reached             WNS        TNS  Hold  Overflow  DRC      Area um2
 18   sign-off PASS (sdd_lane)  +50.0      0    15.6  0         0 / 0    4,112.2
 18   sign-off PASS (sdd_top)   +64.7      0    16.0  0         0 / 0    3,308.3
 18   sign-off PASS (ECO 2)     +64.7      0    16.0  0         0 / 0    3,308.3
+19   sign-off PASS (sdd_lane)  +100.7     0    11.9  0         0 / 0    4,090.4
+19   sign-off PASS (grade 2)   +42.7      0    11.9  0         0 / 0    4,090.4
+19   sign-off PASS (sdd_top)   +116.3     0    12.3  0         0 / 0    3,284.9
+19   sign-off PASS (grade 2)   +64.3      0    12.3  0         0 / 0    3,284.9
 ===  ========================  =========  ===  ====  ========  =======  =========
