@@ -406,8 +406,8 @@ macro's skew:
   leads by 87.5 ps at SS and 56.0 ps at FF on average; the cross-check of
   ``u_bank13.u_ram/wclk`` against the timer agrees within 1.4 ps.
 * Each macro against its input registers at FF, beyond the scheduled 56.0
-  ps, against 15 ps: 3.8 to 13.5 ps, and ``u_bank11`` **15.0 ps** (fails by
-  rounding, worst at ``u_wxbar2.bank_write_enable[3]``).
+  ps, against 15 ps: 3.8 to 13.5 ps, and ``u_bank11`` **15.0 ps** (over by less
+  than the printed digit, worst at ``u_wxbar2.bank_write_enable[3]``).
 * Hold into the banks at FF: write paths +14.2 ps, read paths +129.9 ps.
 * Insertion at SS: ``core_clk`` 339.3 ps (350 ps), the lane clocks 410.5 to
   440.0 ps (595 ps).
