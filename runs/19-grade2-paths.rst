@@ -465,7 +465,10 @@ What was not run
   second build's partition is the one judged here.
 * No clean ``make signoff`` of one commit built and judged these layouts,
   and with ``--record`` each sign-off run compared nothing with an earlier
-  record.
+  record. A fresh clone of commit 36e78ac, built with ``make final-sdd_lane
+  views-sdd_lane final-sdd_top THREADS=8`` (7.2 minutes), gave the same
+  partition and top DEFs (273888110d60, 77726089cfdb); sign-off was not run
+  on it.
 * The lockstep comparison of ECO 2 left with its stage; the RTL's ECO 2 is
   checked by the bench, coverage and mutants, and by sign-off's equivalence
   of the new layouts.
