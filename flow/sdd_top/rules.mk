@@ -124,3 +124,20 @@ power-breakdown-case:
 	test ! -e $(BUILD)/power_breakdown_bad.rst
 
 .PHONY: power-breakdown power-breakdown-grade2 power-breakdown-case
+
+# Clock paths of every bank clock pin and of its worst input register,
+# stage by stage: BANK_PATHS_ODB names a database of the top, BANK_PATHS_WIRES
+# its wires (placement, extracted or a SPEF file), BANK_PATHS_SCENE the corner
+# (fast unless given), BANK_PATHS_OUT the table
+BANK_PATHS_SCENE ?= fast
+bank-paths:
+	@test -n "$(BANK_PATHS_ODB)" -a -n "$(BANK_PATHS_WIRES)" -a -n "$(BANK_PATHS_OUT)" || \
+	  { echo "bank-paths needs BANK_PATHS_ODB, BANK_PATHS_WIRES and BANK_PATHS_OUT"; exit 1; }
+	mkdir -p $(dir $(BANK_PATHS_OUT))
+	TOP_SLOW_LIBS="$(top_slow_libs)" TOP_FAST_LIBS="$(top_fast_libs)" TOP_REPORT_SDC=constraints/sdd_top$(FLOW_GRADE).func.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) BANK_PATHS_ODB=$(BANK_PATHS_ODB) BANK_PATHS_WIRES=$(BANK_PATHS_WIRES) \
+	BANK_PATHS_SCENE=$(BANK_PATHS_SCENE) BANK_PATHS_OUT=$(BANK_PATHS_OUT) \
+	  $(PNR_RUN) flow/sdd_top/bank_paths.tcl > $(basename $(BANK_PATHS_OUT)).log 2>&1 || \
+	  { tail -20 $(basename $(BANK_PATHS_OUT)).log; exit 1; }
+
+.PHONY: bank-paths
