@@ -135,9 +135,28 @@ foreach pair $::env(SCAN_CHAINS) {
     lappend port_distance [list [tcl::mathfunc::min {*}$distances] $leaf]
   }
   set last_leaf [lindex [lsort -real -index 0 $port_distance] 0 1]
+
+  # Likewise the leaf nearest to scan_in goes first, from its flop nearest
+  # the port. Taken by arrival alone, chain 20 began at a flop 237 ps of
+  # repeaters away from its port, the thinnest input path at grade 2.
+  set in_box [$scan_in getBBox]
+  set in_x [expr {([$in_box xMin] + [$in_box xMax]) / 2}]
+  set in_y [expr {([$in_box yMin] + [$in_box yMax]) / 2}]
+  set in_distance {}
+  dict for {leaf members} $leaves {
+    set distances [lmap flop $members {
+      lassign [$flop getLocation] x y
+      expr {abs($x - $in_x) + abs($y - $in_y)}
+    }]
+    lappend in_distance [list [tcl::mathfunc::min {*}$distances] $leaf]
+  }
+  set first_leaf [lindex [lsort -real -index 0 $in_distance] 0 1]
   set sequence {}
+  if {$first_leaf != $last_leaf} {
+    lappend sequence $first_leaf
+  }
   foreach entry [lsort -real -decreasing -index 0 $keyed] {
-    if {[lindex $entry 1] != $last_leaf} {
+    if {[lindex $entry 1] ni [list $first_leaf $last_leaf]} {
       lappend sequence [lindex $entry 1]
     }
   }
@@ -158,7 +177,17 @@ foreach pair $::env(SCAN_CHAINS) {
     }
     while {[llength $left]} {
       set best 0
-      if {$previous != ""} {
+      if {$previous == ""} {
+        set nearest ""
+        for {set position 0} {$position < [llength $left]} {incr position} {
+          lassign [[lindex $left $position] getLocation] x y
+          set distance [expr {abs($x - $in_x) + abs($y - $in_y)}]
+          if {$nearest == "" || $distance < $nearest} {
+            set nearest $distance
+            set best $position
+          }
+        }
+      } else {
         set nearest ""
         for {set position 0} {$position < [llength $left]} {incr position} {
           set distance [scan_distance $previous [lindex $left $position]]
