@@ -299,8 +299,13 @@ foreach lane {0 1 2 3} {
     lappend short_lanes $lane
   }
 }
-set far_leads {}
+# Every short lane takes its new source before any near lane is trimmed.
+# Taken one lane at a time, a later lane's move off the centre node changed
+# the arrivals that an earlier lane's trim had been set against: in run 19
+# lane 2, already trimmed, lost 17 ps at SS on the estimate itself while
+# lane 3 was moved and trimmed after it.
 set fed_lanes {}
+set moved {}
 foreach pass {far near} {
   foreach lane $short_lanes {
     set buffers [lmap side {west east} { $block findInst bank_clock_${lane}_$side }]
@@ -322,16 +327,34 @@ foreach pass {far near} {
       unset_dont_touch [get_cells [$buffer getName]]
       [$buffer findITerm A] connect $source
     }
-    estimate_parasitics -placement
-    # The delay stages stand between the lane's two bank buffers
-    set stages 0
-    set chain {}
+    lappend moved [list $lane $near $source $buffers $stage_x $stage_y]
+  }
+}
+estimate_parasitics -placement
+set trims [dict create]
+foreach entry $moved {
+  lassign $entry lane near source
+  dict set trims $lane [list $source 0 {}]
+}
 
-    # A near lane's delay stages bring its lead at FF down to the far lanes'
-    # least, plus BANK_NEAR_MARGIN, while its lead at SS stays above
-    # BANK_OFFSET_LEAST. Against a fed far lane the estimate puts a near lane
-    # about 20 ps too high: in a trial build lane 2 was trimmed to 11 ps
-    # above lane 0 at placement and came out 8 ps below it once routed.
+# A near lane's delay stages bring its lead at FF down to the far lanes'
+# least, plus BANK_NEAR_MARGIN, while its lead at SS stays above
+# BANK_OFFSET_LEAST. A near lane's first stage takes its two bank buffers
+# off the spine net, which makes every register earlier and lowers the far
+# lanes' lead, so the near lanes are trimmed again against the lower lead.
+# What the routed wires still move is trimmed on the routed top
+# (bank_clock_eco.tcl).
+foreach round {first second} {
+  set far_leads {}
+  foreach entry $moved {
+    lassign $entry lane near
+    if {!$near} {
+      lappend far_leads [bank_leads $plans $lane fast]
+    }
+  }
+  foreach entry $moved {
+    lassign $entry lane near - buffers stage_x stage_y
+    lassign [dict get $trims $lane] source stages chain
     if {[llength $far_leads]} {
       set aim [expr {[tcl::mathfunc::min {*}$far_leads] + $::env(BANK_NEAR_MARGIN)}]
     } else {
@@ -386,15 +409,18 @@ foreach pass {far near} {
       set source $delayed
       incr stages
     }
-    foreach inst [concat $buffers $chain] {
-      set_dont_touch [get_cells [$inst getName]]
-    }
-    if {!$near} {
-      lappend far_leads [bank_leads $plans $lane fast]
-    }
-    utl::info FLW 976 [format "lane %d banks on the spine behind %d delay stages, lead %.1f ps at the slow corner and %.1f ps at the fast one" \
-      $lane $stages [bank_leads $plans $lane] [bank_leads $plans $lane fast]]
+    dict set trims $lane [list $source $stages $chain]
   }
+}
+
+foreach entry $moved {
+  lassign $entry lane near - buffers
+  lassign [dict get $trims $lane] source stages chain
+  foreach inst [concat $buffers $chain] {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  utl::info FLW 976 [format "lane %d banks behind %d delay stages, lead %.1f ps at the slow corner and %.1f ps at the fast one" \
+    $lane $stages [bank_leads $plans $lane] [bank_leads $plans $lane fast]]
 }
 
 # Pad buffers ahead of each gate trim what the taps left over, while they
