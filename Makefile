@@ -80,6 +80,13 @@ sdd_top_scan_hold := scan_en=0
 sdd_top_scan_outputs := scan_out
 sdd_top_early := $(BUILD)/sdd_top/synth/sdd_top.v
 
+# The last stage that routes each level, and its database. The top's bank
+# clocks are trimmed again after its repairs (flow/sdd_top/rules.mk).
+sdd_lane_routed_stage := eco
+sdd_lane_routed_odb := 5_4_eco.odb
+sdd_top_routed_stage := bank
+sdd_top_routed_odb := 5_5_bank.odb
+
 # Hand-off views, by the constraints and the module name of each level
 sdd_lane_sdc := sdd_lane$(FLOW_GRADE)
 sdd_lane_cell := sdd_lane
@@ -128,7 +135,8 @@ flow_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 # are stamped where they are used, and the report scripts not at all.
 stage_scripts := flow/common/eco.tcl flow/common/final.tcl flow/common/views.tcl flow/common/image.tcl \
   flow/common/small_png.py flow/common/stage_report.tcl flow/common/check_targets.tcl \
-  flow/common/handoff_views.tcl flow/common/handoff_sdc.tcl flow/common/gds_cells.py
+  flow/common/handoff_views.tcl flow/common/handoff_sdc.tcl flow/common/gds_cells.py \
+  flow/sdd_top/bank_clock_eco.tcl flow/sdd_top/bank_clock_check.tcl flow/sdd_top/bank_paths.tcl flow/sdd_top/bank_paths.py
 layout_inputs = constraints/$(1)$(FLOW_GRADE).func.sdc $(filter-out $(stage_scripts),$(wildcard flow/common/* flow/$(1)/*)) tools/tools.mk \
   $(wildcard signoff/released/$(1)_*.def)
 
@@ -175,7 +183,7 @@ $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
 	$$(call stamp,$$< $$(call layout_inputs,$(1)),$$(TOOL_VERSIONS) $$(FLAVOURS))
 
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
-	rm -rf $(BUILD)/$(1)/flow $(BUILD)/$(1)/{cts,route,eco,final,abstract}/inputs.sha
+	rm -rf $(BUILD)/$(1)/flow $(BUILD)/$(1)/{cts,route,eco,bank,final,abstract}/inputs.sha
 	mkdir -p $$(call flow_results,$(1))
 	cp $(BUILD)/$(1)/synth/$(1).v $$(call flow_results,$(1))/1_2_yosys.v
 	cp constraints/$(1)$(FLOW_GRADE).func.sdc $$(call flow_results,$(1))/1_2_yosys.sdc
@@ -248,11 +256,11 @@ eco-$(1): $(BUILD)/$(1)/eco/figures.txt
 
 # Final database, DEF, netlist and GDS, their route checks, and the figures
 # of each mode
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/eco/figures.txt FORCE
-	$$(call stamp,$$(call flow_results,$(1))/5_4_eco.odb constraints/$(1)$(FLOW_GRADE).*.sdc flow/common/final.tcl,$$(TOOL_VERSIONS))
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/$$($(1)_routed_stage)/figures.txt FORCE
+	$$(call stamp,$$(call flow_results,$(1))/$$($(1)_routed_odb) constraints/$(1)$(FLOW_GRADE).*.sdc flow/common/final.tcl,$$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/inputs.sha
-	FINAL_IN=$$(call flow_results,$(1))/5_4_eco.odb FINAL_RESULTS=$$(call flow_results,$(1)) FINAL_OUT=$(BUILD)/$(1)/final \
+	FINAL_IN=$$(call flow_results,$(1))/$$($(1)_routed_odb) FINAL_RESULTS=$$(call flow_results,$(1)) FINAL_OUT=$(BUILD)/$(1)/final \
 	  $$(PNR_RUN) flow/common/final.tcl > $(BUILD)/$(1)/final/final.log 2>&1 || { tail -20 $(BUILD)/$(1)/final/final.log; exit 1; }
 	$$(call run_stages,$(1),gds,$(BUILD)/$(1)/final/gds.log)
 	cp $$(call flow_results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def
@@ -301,7 +309,7 @@ image-$(1): doc/images/$(1).png
 
 # The whole sign-off run on the finished level
 signoff-$(1): $(BUILD)/$(1)/final/$(1).gds
-	signoff run signoff/$(1).toml --out $(BUILD)/$(1)/signoff -j $(THREADS)
+	signoff run signoff/$(1).toml --out $(BUILD)/$(1)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: synth-$(1) place-$(1) equiv-$(1) early-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) check-$(1) views-$(1) \
   image-$(1) signoff-$(1)
@@ -390,7 +398,7 @@ test-engine:
 # configuration and into a folder of its own
 define grade2_rules
 signoff-$(1)_grade2: $(BUILD)/$(1)/final/$(1).gds
-	signoff run signoff/$(1)_grade2.toml --out $(BUILD)/$(1)/signoff_grade2 -j $(THREADS)
+	signoff run signoff/$(1)_grade2.toml --out $(BUILD)/$(1)/signoff_grade2 -j $(THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-$(1)_grade2
 endef
@@ -398,7 +406,8 @@ $(foreach level,$(LEVELS),$(eval $(call grade2_rules,$(level))))
 
 # Every level from a clean checkout to GDS and views, sign-off of each layout
 # at both speed grades, the top's power breakdown at both, and the own checks
-# of the targets; every step runs, and the target fails if any failed
+# of the targets; every step runs, and the target fails if any failed.
+# SIGNOFF_FLAGS=--release applies the release bars to the four runs.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory final-sdd_lane views-sdd_lane final-sdd_top views-sdd_top image-sdd_lane image-sdd_top || status=1; \

@@ -128,4 +128,18 @@ foreach macro [lsort -dictionary [lmap cell [get_cells -hierarchical u_bank*.u_r
   }
 }
 close $table
+
+# The lead that the clock scripts trim by: the mean of a pin's input
+# registers less the pin, both midway between early and late
+set table [open [file rootname $::env(BANK_PATHS_OUT)]_trim.tsv w]
+puts $table [join {bank_pin trim_lead_slow_ps trim_lead_fast_ps} \t]
+foreach macro [lsort -dictionary [lmap cell [get_cells -hierarchical u_bank*.u_ram] { get_full_name $cell }]] {
+  foreach clock {wclk rclk} {
+    set pin $macro/$clock
+    set registers [bank_input_registers $pin]
+    puts $table [join [list $pin [format %.2f [expr {[mean_arrival $registers slow] - [pin_arrival $pin slow]}]] \
+      [format %.2f [expr {[mean_arrival $registers fast] - [pin_arrival $pin fast]}]]] \t]
+  }
+}
+close $table
 utl::info FLW 961 "clock paths of 32 bank pins written to $::env(BANK_PATHS_OUT)"

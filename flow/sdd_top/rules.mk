@@ -49,9 +49,9 @@ $(BUILD)/sdd_top/place/sdd_top.def: $(BUILD)/sdd_top/view.sha
 # The shared steps time the top with the macros' and the partition's views
 $(BUILD)/sdd_top/place/sdd_top.def: private sdd_top_macro_libs := $(top_bank_lib) $(top_view)/sdd_lane_slow.lib
 $(BUILD)/sdd_top/cts/figures.txt $(BUILD)/sdd_top/route/figures.txt $(BUILD)/sdd_top/eco/figures.txt \
-$(BUILD)/sdd_top/final/sdd_top.gds: private SLOW_LIBS := $(top_slow_libs)
+$(BUILD)/sdd_top/bank/figures.txt $(BUILD)/sdd_top/final/sdd_top.gds: private SLOW_LIBS := $(top_slow_libs)
 $(BUILD)/sdd_top/cts/figures.txt $(BUILD)/sdd_top/route/figures.txt $(BUILD)/sdd_top/eco/figures.txt \
-$(BUILD)/sdd_top/final/sdd_top.gds: private FAST_LIBS := $(top_fast_libs)
+$(BUILD)/sdd_top/bank/figures.txt $(BUILD)/sdd_top/final/sdd_top.gds: private FAST_LIBS := $(top_fast_libs)
 doc/images/sdd_top.png: private CELL_LEFS := $(top_lefs)
 
 # Detailed placement, then timing by clock, congestion and a picture
@@ -141,3 +141,47 @@ bank-paths:
 	  { tail -20 $(basename $(BANK_PATHS_OUT)).log; exit 1; }
 
 .PHONY: bank-paths
+
+# Bank clock lead on the routed top
+# The near lanes' trims are set on the placement estimate, which puts the
+# registers' tree later at FF than its routed wires do. This stage measures
+# every bank clock pin on the routed, extracted top and trims the short
+# lanes again below their first trim stage, routing each edit before it is
+# judged. It writes its database only when the exit check passes under
+# grade 2's functional constraints, then hold into the banks and the worst
+# slacks are checked in shift mode and at grade 1, and only then is the
+# database handed on. The bounds are the specification's.
+top_bank_bounds := BANK_LEAD_LEAST=30 BANK_MACRO_SKEW=15 BANK_GROUP_SLOW="80 100" BANK_PIN_SLOW_MOST=120 \
+  CLOCK_INSERTION_MOST=350 CLOCK_SKEW_MOST=80
+top_bank_settings := BANK_LEAD_AIM=36 BANK_ECO_PASSES=4 \
+  BANK_ECO_MASTERS="BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
+top_bank_checks := constraints/sdd_top$(FLOW_GRADE).shift.sdc constraints/sdd_top.func.sdc
+
+$(BUILD)/sdd_top/bank/inputs.sha: $(BUILD)/sdd_top/eco/figures.txt FORCE
+	$(call stamp,$(top_results)/5_4_eco.odb constraints/sdd_top$(FLOW_GRADE).func.sdc $(top_bank_checks) \
+	  flow/sdd_top/bank_clock_eco.tcl flow/sdd_top/bank_clock_check.tcl,$(TOOL_VERSIONS) $(top_bank_bounds) $(top_bank_settings))
+
+$(BUILD)/sdd_top/bank/figures.txt: $(BUILD)/sdd_top/bank/inputs.sha
+	rm -rf $(top_results)/5_5_bank.odb $(@D)/candidate.odb $(@D)/*.rpt
+	mkdir -p $(@D)
+	SLOW_LIBS="$(top_slow_libs)" FAST_LIBS="$(top_fast_libs)" PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS="$(FILL_CELLS)" \
+	BANK_ECO_IN=$(top_results)/5_4_eco.odb BANK_ECO_OUT=$(@D)/candidate.odb BANK_ECO_DIR=$(@D) \
+	BANK_ECO_SPEF=$(@D)/extracted.spef BANK_ECO_SDC=constraints/sdd_top$(FLOW_GRADE).func.sdc \
+	$(top_bank_bounds) $(top_bank_settings) \
+	  $(PNR_RUN) flow/sdd_top/bank_clock_eco.tcl > $(@D)/bank.log 2>&1 || \
+	  { grep -h "FLW-09[45]" $(@D)/bank.log; cat $(@D)/exit_check.rpt 2>/dev/null; tail -5 $(@D)/bank.log; exit 1; }
+	@grep -h "FLW-095[36]" $(@D)/bank.log
+	@cat $(@D)/exit_check.rpt
+	for sdc in $(top_bank_checks); do \
+	  SLOW_LIBS="$(top_slow_libs)" FAST_LIBS="$(top_fast_libs)" BANK_ECO_OUT=$(@D)/candidate.odb \
+	  BANK_ECO_SPEF=$(@D)/extracted.spef BANK_CHECK_SDC=$$sdc BANK_CHECK_OUT=$(@D)/check_$$(basename $$sdc .sdc).rpt \
+	    $(PNR_RUN) flow/sdd_top/bank_clock_check.tcl > $(@D)/check_$$(basename $$sdc .sdc).log 2>&1 || \
+	    { cat $(@D)/check_$$(basename $$sdc .sdc).rpt 2>/dev/null; tail -5 $(@D)/check_$$(basename $$sdc .sdc).log; exit 1; }; \
+	  cat $(@D)/check_$$(basename $$sdc .sdc).rpt; \
+	done
+	mv $(@D)/candidate.odb $(top_results)/5_5_bank.odb
+	$(call stage_report,sdd_top,$(top_results)/5_5_bank.odb,extracted,$(@D),constraints/sdd_top$(FLOW_GRADE).func.sdc,)
+
+bank-sdd_top: $(BUILD)/sdd_top/bank/figures.txt
+
+.PHONY: bank-sdd_top
