@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Scheduled clock offsets of each group at both corners, and the hand-off table."""
+"""Scheduled clock offsets of each group at both corners, and the hand-off table at each speed grade."""
 
+import math
 import re
 import textwrap
 from collections import defaultdict
@@ -15,6 +16,8 @@ BANK_EARLY_FAST_PS = 30
 MACRO_SKEW_FAST_PS = 15
 CROSS_CHECK_PS = 3
 CORNERS = {"slow": "SS", "fast": "FF"}
+SLACK_COLUMNS = ("setup_slow_ps", "hold_fast_ps", "setup_pinned_ps", "setup_removed_ps")
+LAYOUT_KEYS = ("top", "def", "netlists", "spef", "blocks")
 
 
 def measure(group, rows, grouped):
@@ -177,49 +180,176 @@ def path_rows(name, group, figures):
             f"{name}, write paths": {"figures": figures, "direction": "into"}}
 
 
-def group_slack(rows_by_name, work, entry):
-    """Setup slack with and without each offset, and hold slack left at the fast corner."""
+def grade_levels(entry, args):
+    """The levels whose constraints the slack columns are timed under, by default the checked
+    level alone. Each must describe the checked level's own layouts."""
+    names = args.grades or [entry["name"]]
+    if len(set(names)) < len(names):
+        raise target.CannotRun(f"a grade is named twice in {' '.join(names)}")
+    grades = [target.level(name, args.levels) for name in names]
+    for grade in grades:
+        differ = [key for key in LAYOUT_KEYS if grade.get(key) != entry.get(key)]
+        if differ:
+            raise target.CannotRun(f"{grade['name']} describes other layouts than {entry['name']} "
+                                   f"(its {', '.join(differ)})")
+    return grades
+
+
+def grade_rows(entry, grade, groups, rows_by_name, work):
+    """The table's rows with offsets measured under a grade's constraints. The checked level's
+    own constraints reuse its arrivals, and any other grade's are timed again."""
+    if grade.get("sdc", {}).get("func") == entry.get("sdc", {}).get("func"):
+        return rows_by_name, work
+    work = work / grade["name"]
+    rows = target.arrivals(grade, "func", work)
+    grouped = {row["pin"] for group in entry["groups"] for row in target.group_members(group, rows)}
+    rows_by_grade = {}
+    for group in groups:
+        rows_by_grade.update(path_rows(group["name"], group, measure(group, rows, grouped)))
+    return rows_by_grade, work
+
+
+def group_slack(rows_by_name, work, grade):
+    """Setup slack with and without each offset, hold slack left at the fast corner, and the
+    period of each clock, under one grade's constraints."""
     pins = work / "group_pins.tsv"
     with open(pins, "w") as stream:
         for name, row in rows_by_name.items():
             slow = row["figures"]["slow"]
             for pin in slow["inside"]:
                 stream.write(f"{name}\t{pin['pin']}\t{pin['early']}\t{pin['late']}\t{slow['offset']}\t{row['direction']}\n")
-    settings = target.timing_settings(entry, "func", work)
+    settings = target.timing_settings(grade, "func", work)
     settings["TARGET_GROUP_PINS"] = pins
     target.run_router("group_slack.tcl", settings, work / "group_slack.log")
+
     slacks = {}
     for row in target.read_table(work / "group_slack.tsv"):
+        values = [row.get(column, "") for column in SLACK_COLUMNS]
+        if "-" in values:
+            raise target.CannotRun(f"no path into or out of {row['group']} under {grade['name']}; "
+                                   f"see {work / 'group_slack.tsv'}")
         try:
-            slacks[row["group"]] = {key: float(value) for key, value in row.items() if key != "group"}
+            slack = {column: float(value) for column, value in zip(SLACK_COLUMNS, values)}
         except ValueError:
-            raise target.CannotRun(f"no path into or out of {row['group']}; see {work / 'group_slack.tsv'}")
+            slack = {}
+        if not slack or not all(math.isfinite(value) for value in slack.values()):
+            raise target.CannotRun(f"unreadable slack of {row['group']} under {grade['name']} "
+                                   f"({' '.join(values)}); see {work / 'group_slack.tsv'}")
+        slacks[row["group"]] = slack
     missing = set(rows_by_name) - set(slacks)
     if missing:
-        raise target.CannotRun(f"no slack for {', '.join(sorted(missing))}")
-    return slacks
+        raise target.CannotRun(f"no slack for {', '.join(sorted(missing))} under {grade['name']}")
+
+    periods = {}
+    for row in target.read_table(work / "clock_periods.tsv"):
+        try:
+            periods[row["clock"]] = float(row["period_ps"])
+        except (KeyError, ValueError):
+            raise target.CannotRun(f"unreadable clock period in {work / 'clock_periods.tsv'}")
+    return slacks, periods
 
 
-def write_table(path, entry, rows_by_name, slacks, leads, args):
+def compare_offsets(entry, grade, rows_by_name, rows_by_grade):
+    differ = []
+    for name, row in rows_by_name.items():
+        for corner, label in CORNERS.items():
+            own = row["figures"][corner]["offset"]
+            other = rows_by_grade[name]["figures"][corner]["offset"]
+            if f"{own:.1f}" != f"{other:.1f}":
+                differ.append(f"{name} at {label} {other:+.1f} against {own:+.1f} ps")
+    if differ:
+        print(f"note  {grade['name']} offsets differ from {entry['name']}'s: {', '.join(differ)}")
+    else:
+        print(f"note  {grade['name']} offsets are {entry['name']}'s to 0.1 ps at SS and FF")
+
+
+def join_words(words):
+    return words[0] if len(words) == 1 else ", ".join(words[:-1]) + " and " + words[-1]
+
+
+def period_words(periods, clocks):
+    """Periods of the clocks, those of one period together, as words for the table's text."""
+    by_period = {}
+    for clock in clocks:
+        if clock not in periods:
+            raise target.CannotRun(f"the timer gave no period for {clock}")
+        by_period.setdefault(periods[clock], []).append(clock)
+    return join_words([f"{period:g} ps for {join_words(names)}" for period, names in by_period.items()])
+
+
+def agree(timed, figure):
+    """Whether a figure of every row reads the same to 0.1 ps under every grade."""
+    names = next(iter(timed.values()))["rows"]
+    return all(len({f"{figure(timing, name):.1f}" for timing in timed.values()}) == 1 for name in names)
+
+
+def offset_figure(corner):
+    return lambda timing, name: timing["rows"][name]["figures"][corner]["offset"]
+
+
+def hold_figure(timing, name):
+    return timing["slacks"][name]["hold_fast_ps"]
+
+
+def write_table(path, entry, timed, leads, args):
     levels = [entry] + ([target.level(entry["partition"], args.levels)] if entry.get("partition") else [])
     if entry.get("blocks"):
         source = f"``{entry['name']}`` with every partition flat under its instance"
     else:
         source = f"``{entry['name']}`` alone from its own clock port (the top's tree is not included)"
-    text = (f"Measured on {source}, with parasitics from the routed layouts and the functional constraints. "
-            "An offset is the group's mean clock arrival minus the mean arrival at the clock's other registers, "
-            "so a late group has a positive offset. Setup slack gained compares the worst setup slack into or "
-            "out of the group at SS with the group moved back by its offset. Hold slack left is the worst hold "
-            "slack into or out of the group at FF. The bank clocks have a row for their read paths, launched at "
-            "the macros' rclk pins and timed out of the macros through the bank select, and one for their write "
-            "paths, timed into the macros and captured at their wclk and rclk pins. Each of these rows takes the "
-            "offset of its own clock pins. "
-            + "".join(f"At FF after derates, every pin of the {name} leads the core clock's other registers by "
-                      f"{lead[0]:.1f} ps or more, measured from the last common clock pin as a hold check sees it, "
-                      f"and the group's mean by {lead[1]:.1f} ps with the derates on the whole clock path. "
-                      for name, lead in leads.items())
-            + "The figures come from "
-            f"{target.layout_source(levels, args.run)}.")
+    clocks = list(dict.fromkeys(group["clock"] for group in entry["groups"]))
+    several = len(timed) > 1
+    one_offset = agree(timed, offset_figure("slow")) and agree(timed, offset_figure("fast"))
+    one_hold = agree(timed, hold_figure)
+
+    method = (f"Measured on {source}, with parasitics from the routed layouts. A column whose heading names "
+              "a level is timed under that level's functional constraints. "
+              "An offset is the group's mean clock arrival minus the mean arrival at the clock's other registers, "
+              "so a late group has a positive offset. Setup slack gained compares the worst setup slack into or "
+              "out of the group at SS with the group moved back by its offset. Hold slack left is the worst hold "
+              "slack into or out of the group at FF. The bank clocks have a row for their read paths, launched at "
+              "the macros' rclk pins and timed out of the macros through the bank select, and one for their write "
+              "paths, timed into the macros and captured at their wclk and rclk pins. Each of these rows takes the "
+              "offset of its own clock pins.")
+
+    grading = "".join(f"Under ``{name}`` the clock periods are {period_words(timing['periods'], clocks)}. "
+                      for name, timing in timed.items())
+    if several and one_offset:
+        grading += ("Every level times the same layouts, and the clock arrivals timed under each one's constraints "
+                    "give the same offsets to 0.1 ps, so the offsets are shown once. ")
+    elif several:
+        grading += ("The clock arrivals timed under each level's constraints do not give the same offsets to "
+                    "0.1 ps, so each level has its own offset columns. ")
+    if several and one_hold:
+        grading += "The hold slack is the same to 0.1 ps under every level's constraints, so it is shown once."
+    elif several:
+        grading += "The hold slack differs between the levels' constraints, so each level has its own column."
+
+    under = f" under ``{entry['name']}``" if several else ""
+    sources = ("".join(f"At FF after derates{under}, every pin of the {name} leads the core clock's other "
+                       f"registers by {lead[0]:.1f} ps or more, measured from the last common clock pin as a hold "
+                       f"check sees it, and the group's mean by {lead[1]:.1f} ps with the derates on the whole "
+                       "clock path. " for name, lead in leads.items())
+               + f"The figures come from {target.layout_source(levels, args.run)}.")
+
+    # Columns: heading, grade (None for a figure shown once), figure and format
+    columns = []
+    if one_offset:
+        columns += [(f"Offset at {label} (ps)", None, offset_figure(corner), "+.1f") for corner, label in CORNERS.items()]
+    for grade in timed:
+        if not one_offset:
+            columns += [(f"Offset at {label}, ``{grade}`` (ps)", grade, offset_figure(corner), "+.1f")
+                        for corner, label in CORNERS.items()]
+        columns.append((f"Worst setup slack at SS, ``{grade}`` (ps)", grade,
+                        lambda timing, name: timing["slacks"][name]["setup_slow_ps"], ".1f"))
+        columns.append((f"Setup slack gained, ``{grade}`` (ps)", grade,
+                        lambda timing, name: timing["slacks"][name]["setup_pinned_ps"]
+                        - timing["slacks"][name]["setup_removed_ps"], "+.1f"))
+        if not one_hold:
+            columns.append((f"Hold slack left at FF, ``{grade}`` (ps)", grade, hold_figure, ".1f"))
+    if one_hold:
+        columns.append(("Hold slack left at FF (ps)", None, hold_figure, ".1f"))
+
     lines = [
         ".. This file is generated by scripts/targets/clock_offsets.py (make target-offsets). "
         "Edit the script, not this file.",
@@ -227,29 +357,21 @@ def write_table(path, entry, rows_by_name, slacks, leads, args):
         "Scheduled clock offsets",
         "=======================",
         "",
-        textwrap.fill(text, 100),
-        "",
+    ]
+    for paragraph in (method, grading, sources):
+        lines += [textwrap.fill(paragraph.strip(), 100), ""]
+    lines += [
         ".. list-table::",
         "   :header-rows: 1",
         "",
         "   * - Sink group",
-        "     - Offset at SS (ps)",
-        "     - Offset at FF (ps)",
-        "     - Worst setup slack at SS (ps)",
-        "     - Setup slack gained (ps)",
-        "     - Hold slack left at FF (ps)",
     ]
-    for name, row in rows_by_name.items():
-        slack = slacks[name]
-        figures = row["figures"]
-        lines += [
-            f"   * - {name}",
-            f"     - {figures['slow']['offset']:+.1f}",
-            f"     - {figures['fast']['offset']:+.1f}",
-            f"     - {slack['setup_slow_ps']:.1f}",
-            f"     - {slack['setup_pinned_ps'] - slack['setup_removed_ps']:+.1f}",
-            f"     - {slack['hold_fast_ps']:.1f}",
-        ]
+    lines += [f"     - {heading}" for heading, *_ in columns]
+    first = next(iter(timed))
+    for name in timed[first]["rows"]:
+        lines.append(f"   * - {name}")
+        for _, grade, figure, style in columns:
+            lines.append(f"     - {figure(timed[grade or first], name):{style}}")
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -260,11 +382,15 @@ def options(parser):
                         "is reported and compared with the own figure of its pair")
     parser.add_argument("--cross-spef", metavar="SPEF", help="the parasitics for the cross-check, such as "
                         "sign-off's own FF extraction")
+    parser.add_argument("--grades", nargs="+", metavar="LEVEL", help="levels on the same layouts whose "
+                        "constraints the slack columns are timed under, such as each speed grade's "
+                        "(the checked level alone if not given)")
 
 
 def check(report, entry, args, work):
     if not entry.get("groups"):
         raise target.CannotRun(f"{entry['name']} names no offset group")
+    grades = grade_levels(entry, args)
     rows = target.arrivals(entry, "func", work)
     links = defaultdict(list)
     for row in target.read_table(work / "macro_inputs.tsv"):
@@ -289,14 +415,23 @@ def check(report, entry, args, work):
             if args.cross_check:
                 cross_check(report, entry["name"], entry, args, work, figures["fast"], tree, figures["leads"])
 
-    if rows_by_name:
-        slacks = group_slack(rows_by_name, work, entry)
+    if not rows_by_name:
+        return
+    measured = [group for group in entry["groups"]
+                if group["name"] in rows_by_name or f"{group['name']}, read paths" in rows_by_name]
+    timed = {}
+    for grade in grades:
+        rows_by_grade, grade_work = grade_rows(entry, grade, measured, rows_by_name, work)
+        slacks, periods = group_slack(rows_by_grade, grade_work, grade)
+        timed[grade["name"]] = {"rows": rows_by_grade, "slacks": slacks, "periods": periods}
         for name, slack in slacks.items():
-            print(f"note  {entry['name']} {name}: setup {slack['setup_slow_ps']:.1f} ps at SS, gained "
+            print(f"note  {grade['name']} {name}: setup {slack['setup_slow_ps']:.1f} ps at SS, gained "
                   f"{slack['setup_pinned_ps'] - slack['setup_removed_ps']:+.1f} ps by the offset, "
                   f"hold {slack['hold_fast_ps']:.1f} ps at FF")
-        if args.table:
-            write_table(Path(args.table), entry, rows_by_name, slacks, leads, args)
+        if rows_by_grade is not rows_by_name:
+            compare_offsets(entry, grade, rows_by_name, rows_by_grade)
+    if args.table:
+        write_table(Path(args.table), entry, timed, leads, args)
 
 
 if __name__ == "__main__":

@@ -73,3 +73,11 @@ dict for {group members} $groups {
   puts $table [join [list $group $setup $hold $pinned $removed] \t]
 }
 close $table
+
+# Clock periods, to name each grade in the table
+set table [open $::env(TARGET_OUT)/clock_periods.tsv w]
+puts $table [join {clock period_ps} \t]
+foreach clock [all_clocks] {
+  puts $table "[get_name $clock]\t[get_property $clock period]"
+}
+close $table

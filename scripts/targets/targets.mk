@@ -35,10 +35,12 @@ target-skew: $(level_views)
 # sign-off's own extraction, so the top's sign-off run comes first
 OFFSET_CROSS_PIN ?= u_bank13.u_ram/wclk
 OFFSET_CROSS_SPEF ?= $(BUILD)/sdd_top/signoff/parasitics/FF.spef
+# The table's slack columns are timed under each speed grade's constraints
+OFFSET_GRADES ?= sdd_top sdd_top_grade2
 
 target-offsets: $(level_views)
 	python3 scripts/targets/clock_offsets.py sdd_top --table doc/offsets.rst $(table_run) \
-	  --cross-check $(OFFSET_CROSS_PIN) --cross-spef $(OFFSET_CROSS_SPEF)
+	  --cross-check $(OFFSET_CROSS_PIN) --cross-spef $(OFFSET_CROSS_SPEF) --grades $(OFFSET_GRADES)
 
 # Reads both levels' sign-off reports at each speed grade, so the four
 # sign-off runs come first
