@@ -350,6 +350,9 @@ $(BUILD)/$(1)/views/manifest.txt: $(BUILD)/$(1)/views/inputs.sha
 	done
 	status=0; for view in $$(call view_files,$(1)); do \
 	  test -s $$$$view || { echo "$$$$view was not written"; status=1; }; \
+	done; \
+	for view in $$(filter %.lib,$$(call view_files,$(1))); do \
+	  grep -q '^  cell ("$($(1)_cell)")' $$$$view || { echo "$$$$view holds no cell $($(1)_cell)"; status=1; }; \
 	done; exit $$$$status
 	cd $(BUILD)/$(1)/views && ls -l $(1)* | awk '{ print $$$$5, $$$$9 }' > manifest.txt
 	@cat $$@

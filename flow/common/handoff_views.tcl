@@ -167,8 +167,8 @@ close $table
 
 # Ports whose arcs pass through a macro with a typical model only
 set macros {}
-foreach cell $::env(VIEW_TYPICAL_MACROS) {
-  lappend macros {*}[get_cells -hierarchical -quiet -filter "ref_name == $cell" *]
+foreach master $::env(VIEW_TYPICAL_MACROS) {
+  lappend macros {*}[get_cells -hierarchical -quiet -filter "ref_name == $master" *]
 }
 set estimated {}
 if {[llength $macros]} {
