@@ -81,14 +81,28 @@ sdd_top_scan_outputs := scan_out
 sdd_top_early := $(BUILD)/sdd_top/synth/sdd_top.v
 
 # Hand-off views, by the constraints and the module name of each level
-sdd_lane_sdc := sdd_lane$(FLOW_GRADE)
+sdd_lane_sdc := sdd_lane
 sdd_lane_cell := sdd_lane
-sdd_top_sdc := sdd_top$(FLOW_GRADE)
+sdd_top_sdc := sdd_top
 sdd_top_cell := sdd_top
+
+# One layout serves both speed grades. Its GDS, abstract, netlist and
+# parasitics are written once, and its constraints and timing views once for
+# each grade, under that grade's constraints (named as in
+# constraints/speed_grades.json).
+VIEW_GRADES := grade1 grade2
+VIEW_SUFFIX_grade1 :=
+VIEW_SUFFIX_grade2 := _grade2
+view_sdc = constraints/$($(1)_sdc)$(VIEW_SUFFIX_$(2)).$(3).sdc
+
+# Views of the modes whose clocks differ between the grades. Every other
+# view must come out the same for both.
+VIEW_PER_GRADE := func
 
 # Hand-off views. The top is timed with the partition's own views at each
 # corner, its typical one being written by the top's rules, and with the
-# register files' typical model at every corner.
+# register files' typical model at every corner. The partition's views are
+# the flow's, written under grade 2's constraints, for both grades.
 VIEW_CORNERS := ss ff tt
 VIEW_MODES := func shift
 sdd_lane_view_libs_ss :=
@@ -101,8 +115,8 @@ sdd_top_view_libs_ff := $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/sdd_lane/abst
 sdd_top_view_libs_tt := $(LIB_DIR)/fakeregfile_128x64.lib $(BUILD)/sdd_top/partition_view/sdd_lane_typical.lib
 sdd_top_view_blocks := sdd_lane
 sdd_top_typical_macros := fakeregfile_128x64
-view_files = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef .v _estimates.txt $(VIEW_CORNERS:%=_%.spef) \
-  $(foreach mode,$(VIEW_MODES),_$(mode).sdc $(VIEW_CORNERS:%=_$(mode)_%.lib)))
+view_files = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef .v _estimates.txt $(VIEW_CORNERS:%=_%.spef) _grades.txt \
+  $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),_$(grade)_$(mode).sdc $(VIEW_CORNERS:%=_$(grade)_$(mode)_%.lib))))
 
 # Margins of the repairs on the routed design, in ps: those of the repairs
 # before routing, which the routed wires can eat into
@@ -311,13 +325,15 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Hand-off views of a finished level (its constraints named by LEVEL_sdc)
 define view_rules
 
-# Hand-off views: the GDS, the abstract, a timing view of each mode at each
-# corner, each in a session of its own, the netlist, parasitics for each
-# corner, and the constraints of each mode for the level above. Every view
-# must be written.
+# Hand-off views: the GDS, the abstract, the netlist and parasitics for each
+# corner, and for each speed grade a timing view of each mode at each corner,
+# each in a session of its own, and the constraints of each mode for the
+# level above. Every view must be written, and the two grades' views are
+# compared pair by pair.
 $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).gds $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_view_libs_$$(corner))) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$($(1)_sdc).*.sdc flow/common/handoff_views.tcl flow/common/handoff_sdc.tcl \
-	  flow/common/gds_cells.py,$$(TOOL_VERSIONS) $$($(1)_typical_macros) $$($(1)_view_blocks))
+	$$(call stamp,$$(filter-out FORCE,$$^) $$(foreach grade,$$(VIEW_GRADES),$$(foreach mode,$$(VIEW_MODES),$$(call view_sdc,$(1),$$(grade),$$(mode)))) \
+	  flow/common/handoff_views.tcl flow/common/handoff_sdc.tcl flow/common/gds_cells.py scripts/compare_views.py,$$(TOOL_VERSIONS) \
+	  $$($(1)_typical_macros) $$($(1)_view_blocks) $$(VIEW_GRADES) $$(VIEW_PER_GRADE))
 
 $(BUILD)/$(1)/views/manifest.txt: $(BUILD)/$(1)/views/inputs.sha
 	rm -rf $$@ $(BUILD)/$(1)/views/$(1)* $(BUILD)/$(1)/views/work
@@ -325,29 +341,43 @@ $(BUILD)/$(1)/views/manifest.txt: $(BUILD)/$(1)/views/inputs.sha
 	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).gds
 	klayout -b -r flow/common/gds_cells.py -rd gds=$(BUILD)/$(1)/views/$(1).gds -rd top=$($(1)_cell) \
 	  -rd blocks="$$($(1)_view_blocks)" > $(BUILD)/$(1)/views/work/gds.log 2>&1 || { cat $(BUILD)/$(1)/views/work/gds.log; exit 1; }
-	for corner in $$(VIEW_CORNERS); do \
-	  case $$$$corner in \
-	    ss) libs="$$(SLOW_LIBS) $$($(1)_view_libs_ss)";; \
-	    ff) libs="$$(FAST_LIBS) $$($(1)_view_libs_ff)";; \
-	    tt) libs="$$(TYPICAL_LIBS) $$($(1)_view_libs_tt)";; \
-	  esac; \
-	  for mode in $$(VIEW_MODES); do \
-	    if [ $$$$corner$$$$mode = ssfunc ]; then abstract=1; else abstract=0; fi; \
-	    grep -v "^set_driving_cell" constraints/$($(1)_sdc).$$$$mode.sdc > $(BUILD)/$(1)/views/work/$(1)_$$$$mode.view.sdc || exit 1; \
-	    VIEW_LIBS="$$$$libs" VIEW_CORNER=$$$$corner VIEW_CORNER_NAME=$$$${corner^^} VIEW_MODE=$$$$mode \
-	    VIEW_ABSTRACT=$$$$abstract VIEW_NAME=$(1) VIEW_CELL=$($(1)_cell) VIEW_OUT=$(BUILD)/$(1)/views VIEW_WORK=$(BUILD)/$(1)/views/work \
-	    VIEW_ODB=$$(call flow_results,$(1))/6_final.odb VIEW_SPEF=$(BUILD)/$(1)/views/$(1)_ss.spef \
-	    VIEW_SDC=$(BUILD)/$(1)/views/work/$(1)_$$$$mode.view.sdc VIEW_NETLIST=$(BUILD)/$(1)/final/$(1).v \
-	    VIEW_TYPICAL_MACROS="$$($(1)_typical_macros)" PLATFORM_DIR=$$(PLATFORM_DIR) \
-	      $$(PNR_RUN) flow/common/handoff_views.tcl > $(BUILD)/$(1)/views/work/$$$${mode}_$$$$corner.log 2>&1 || \
-	      { tail -20 $(BUILD)/$(1)/views/work/$$$${mode}_$$$$corner.log; exit 1; }; \
+	$$(foreach grade,$$(VIEW_GRADES),$$(foreach mode,$$(VIEW_MODES),cp $$(call view_sdc,$(1),$$(grade),$$(mode)) \
+	  $(BUILD)/$(1)/views/work/$(1)_$$(grade)_$$(mode).sdc &&)) true
+	for grade in $$(VIEW_GRADES); do \
+	  for corner in $$(VIEW_CORNERS); do \
+	    case $$$$corner in \
+	      ss) libs="$$(SLOW_LIBS) $$($(1)_view_libs_ss)";; \
+	      ff) libs="$$(FAST_LIBS) $$($(1)_view_libs_ff)";; \
+	      tt) libs="$$(TYPICAL_LIBS) $$($(1)_view_libs_tt)";; \
+	    esac; \
+	    for mode in $$(VIEW_MODES); do \
+	      view=$(1)_$$$${grade}_$$$$mode; \
+	      grep -v "^set_driving_cell" $(BUILD)/$(1)/views/work/$$$$view.sdc > $(BUILD)/$(1)/views/work/$$$$view.view.sdc || exit 1; \
+	      sessions=0; \
+	      if [ $$$$grade$$$$corner$$$$mode = $$(firstword $$(VIEW_GRADES))ssfunc ]; then sessions="1 0"; fi; \
+	      for abstract in $$$$sessions; do \
+	        log=$(BUILD)/$(1)/views/work/$$$${view}_$$$$corner.log; \
+	        test $$$$abstract = 0 || log=$(BUILD)/$(1)/views/work/$(1)_abstract.log; \
+	        VIEW_LIBS="$$$$libs" VIEW_CORNER=$$$$corner VIEW_CORNER_NAME=$$$${corner^^} VIEW_MODE=$$$$mode VIEW_GRADE=$$$$grade \
+	        VIEW_ABSTRACT=$$$$abstract VIEW_NAME=$(1) VIEW_CELL=$($(1)_cell) VIEW_OUT=$(BUILD)/$(1)/views VIEW_WORK=$(BUILD)/$(1)/views/work \
+	        VIEW_ODB=$$(call flow_results,$(1))/6_final.odb VIEW_SPEF=$(BUILD)/$(1)/views/$(1)_ss.spef \
+	        VIEW_SDC=$(BUILD)/$(1)/views/work/$$$$view.view.sdc VIEW_NETLIST=$(BUILD)/$(1)/final/$(1).v \
+	        VIEW_TYPICAL_MACROS="$$($(1)_typical_macros)" PLATFORM_DIR=$$(PLATFORM_DIR) \
+	          $$(PNR_RUN) flow/common/handoff_views.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
+	      done; \
+	    done; \
 	  done; \
-	  test $$$$corner = ss || cp $(BUILD)/$(1)/views/$(1)_ss.spef $(BUILD)/$(1)/views/$(1)_$$$$corner.spef; \
+	  for mode in $$(VIEW_MODES); do \
+	    view=$(1)_$$$${grade}_$$$$mode; \
+	    tclsh flow/common/handoff_sdc.tcl $(BUILD)/$(1)/views/work/$$$$view.sdc $(BUILD)/$(1)/views/work/$$$${view}_ss.arrivals \
+	      $(BUILD)/$(1)/views/work/$$$${view}_ff.arrivals $(BUILD)/$(1)/views/$$$$view.sdc $($(1)_cell) $$$$mode $$$$grade || exit 1; \
+	  done; \
 	done
-	for mode in $$(VIEW_MODES); do \
-	  tclsh flow/common/handoff_sdc.tcl constraints/$($(1)_sdc).$$$$mode.sdc $(BUILD)/$(1)/views/work/$(1)_$$$${mode}_ss.arrivals \
-	    $(BUILD)/$(1)/views/work/$(1)_$$$${mode}_ff.arrivals $(BUILD)/$(1)/views/$(1)_$$$$mode.sdc $($(1)_cell) $$$$mode || exit 1; \
+	for corner in $$(filter-out ss,$$(VIEW_CORNERS)); do \
+	  cp $(BUILD)/$(1)/views/$(1)_ss.spef $(BUILD)/$(1)/views/$(1)_$$$$corner.spef || exit 1; \
 	done
+	python3 scripts/compare_views.py --level $(1) --grades $$(VIEW_GRADES) $$(VIEW_PER_GRADE:%=--per-grade '$(1)_%*') \
+	  $(BUILD)/$(1)/views > $(BUILD)/$(1)/views/$(1)_grades.txt || { cat $(BUILD)/$(1)/views/$(1)_grades.txt; exit 1; }
 	status=0; for view in $$(call view_files,$(1)); do \
 	  test -s $$$$view || { echo "$$$$view was not written"; status=1; }; \
 	done; \
@@ -355,12 +385,23 @@ $(BUILD)/$(1)/views/manifest.txt: $(BUILD)/$(1)/views/inputs.sha
 	  grep -q '^  cell ("$($(1)_cell)")' $$$$view || { echo "$$$$view holds no cell $($(1)_cell)"; status=1; }; \
 	done; exit $$$$status
 	cd $(BUILD)/$(1)/views && ls -l $(1)* | awk '{ print $$$$5, $$$$9 }' > manifest.txt
+	@tail -n 2 $(BUILD)/$(1)/views/$(1)_grades.txt
 	@cat $$@
 
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 views: $(LEVELS:%=views-%)
+
+# The comparison on its planted case, a pair of shift-mode views one value apart
+compare-views-case:
+	mkdir -p $(BUILD)
+	python3 scripts/compare_views.py --level sdd_lane --grades $(VIEW_GRADES) $(VIEW_PER_GRADE:%=--per-grade 'sdd_lane_%*') \
+	  tests/cases/compare_views_bad > $(BUILD)/compare_views_bad.txt; test $$? = 1 || { cat $(BUILD)/compare_views_bad.txt; exit 1; }
+	grep -qF "$$(cat tests/cases/compare_views_bad/expected.txt)" $(BUILD)/compare_views_bad.txt
+	@cat $(BUILD)/compare_views_bad.txt
+
+.PHONY: compare-views-case
 
 # Floorplan and scan targets of the placed partition, and faults planted in it that must be caught
 check-floorplan: $(BUILD)/sdd_lane/place/sdd_lane.def

@@ -1,7 +1,7 @@
 # Constraints of a level in one mode as the level above loads them around the
 # block: clocks, the mode's case analysis, neighbours and port budgets
 
-lassign $argv source slow_arrivals fast_arrivals out name mode
+lassign $argv source slow_arrivals fast_arrivals out name mode grade
 
 proc read_arrivals {file} {
   set arrivals [dict create]
@@ -130,7 +130,7 @@ reader eval $text
 
 # Header with the arrivals that the budgets were moved by
 set channel [open $out w]
-puts $channel "# $name, $mode mode, for the level above (ps, fF)"
+puts $channel "# $name, [regsub {^grade} $grade {speed grade }], $mode mode, for the level above (ps, fF)"
 puts $channel "# Port budgets count from the clock port. The mean clock arrival at the block's"
 puts $channel "# registers is added to input delays and taken from output delays, at SS for"
 puts $channel "# -max and at FF for -min:"

@@ -1,4 +1,4 @@
-# Hand-off views of a finished level in one mode at one corner
+# Hand-off views of a finished level for one speed grade in one mode at one corner
 
 set out $::env(VIEW_OUT)
 set work $::env(VIEW_WORK)
@@ -6,7 +6,8 @@ set name $::env(VIEW_NAME)
 set cell $::env(VIEW_CELL)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
-set view ${name}_${mode}_$corner
+set grade $::env(VIEW_GRADE)
+set view ${name}_${grade}_${mode}_$corner
 file mkdir $out $work
 
 # Cell libraries of the corner, and the views of the level's blocks
@@ -228,15 +229,20 @@ if {$::env(VIEW_ABSTRACT)} {
     puts $channel $port
   }
   close $channel
+
+  # No timing model from this session. Having extracted the parasitics, it
+  # times a few output loads and the last digits apart from a session that
+  # reads the SPEF, and every timing view must rest on the SPEF handed off.
+  exit
 }
 
-# Timing model, with the corner, the mode and the estimates in its header
+# Timing model, with the grade, the corner, the mode and the estimates in its header
 write_timing_model -library_name $view -cell_name $cell $work/$view.lib
 set channel [open $work/$view.lib]
 set text [read $channel]
 close $channel
 set first [string first \n $text]
-set header "/* $cell, mode $mode, corner $::env(VIEW_CORNER_NAME), from $sources.\n   $note */"
+set header "/* $cell, [regsub {^grade} $grade {speed grade }], mode $mode, corner $::env(VIEW_CORNER_NAME), from $sources.\n   $note */"
 set channel [open $out/$view.lib w]
 puts -nonewline $channel "[string range $text 0 $first]$header\n[string range $text [expr {$first + 1}] end]"
 close $channel
