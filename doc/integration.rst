@@ -54,6 +54,12 @@ numbers them.
      - release 1.3's levels built again, the top after ECO 2, sign-off of
        all three, the target checks on both tops, the lockstep run, the mask
        list and the views
+   * - 19
+     - *Speed grade 2: the first build with grade 2's constraints, and its
+       paths by class*
+     - the first layouts of release 2.0, their sign-off under both grades
+       and the scan shift check, and here the views of both grades written
+       from a copy of its build
 
 These notes describe release 1.4: release 1.3's top, whose sources hold
 lane erasure, with ECO 2 on its metal layers (see `The top after ECO 2
@@ -63,17 +69,11 @@ passed on both tops, so release 1.4 is signed off. Figures of release 1.3's
 layouts come from run 17, whose DEFs run 18 built again. The top keeps the
 ports, pins and outline of release 1.2 (run 14).
 
-The sources after release 1.4 prepare release 2.0, one die for both speed
-grades (*Balakar-SDD specification*, Speed grades): ECO 2 is part of the
-RTL, ``STATUS`` [15:12] ``REVISION`` reads 2, and the layouts are built with
-grade 2's constraints, 1.125 GHz core and 988.77 MHz lane clocks. The new
-die keeps release 1.2's ports, pins, pin order and outline, and the
-partition keeps its outline, so a chip floorplan made for release 1.x takes
-it; its scan chains and every mask differ from release 1.4's, so the chip's
-test program tells the two apart by ``REVISION``. Until release 2.0 is
-signed off these notes hold for release 1.4, whose views ``make views``
-writes on its commit 8e3d77a; views built on later commits are not
-released (run 19 read grade 2's paths on them).
+The sources after release 1.4 prepare release 2.0, one die that serves
+both speed grades. `Release 2.0 and the two speed grades`_ gives what
+changes for the chip. Until release 2.0 is signed off, these notes hold for
+release 1.4, whose views ``make views`` writes on its commit 8e3d77a. Views
+built on later commits are not released.
 
 
 Outline and layers
@@ -781,8 +781,13 @@ ASAP7 platform, and the tools of the make include in ``tools/``. ``THREADS``
 
 ``make views`` builds the partition first and then the top, and writes the
 views of each level into ``build/LEVEL/views``, with ``manifest.txt``
-listing them and their sizes. The target fails when a view is missing or
-empty.
+listing them and their sizes. The views of the layout itself are written
+once. The constraints and timing views are written once for each speed
+grade (``GRADE`` is ``grade1`` or ``grade2``), from the same layout under
+that grade's constraints. The target fails when a view is missing or
+empty, when a timing view does not hold the level's own cell, or when a
+view that should serve both grades differs between them (see `Views of
+each grade`_).
 
 .. list-table::
    :header-rows: 1
@@ -795,20 +800,34 @@ empty.
    * - ``LEVEL.lef``
      - the abstract with its signal and supply pins, obstructing every layer
        over the outline but the keep-out below M8 (the top's only)
-   * - ``LEVEL_MODE_CORNER.lib``
-     - timing views for ``func`` and ``shift`` at ``ss``, ``ff`` and ``tt``,
-       each written in a session of its own from the routed layout
    * - ``LEVEL.v``
      - the netlist of the finished layout
    * - ``LEVEL_CORNER.spef``
      - the parasitics for each corner. The kit's extraction rules hold one
        RC corner, so the three files carry the same parasitics.
-   * - ``LEVEL_MODE.sdc``
+   * - ``LEVEL_estimates.txt``
+     - the port arcs that pass through a bank, whose model is typical only
+   * - ``LEVEL_GRADE_MODE.sdc``
      - the constraints of each mode around the block: clocks, uncertainty,
        derates, the mode's ``scan_en``, driving cell, load and port budgets,
        with the budgets counted from the clock port
-   * - ``LEVEL_estimates.txt``
-     - the port arcs that pass through a bank, whose model is typical only
+   * - ``LEVEL_GRADE_MODE_CORNER.lib``
+     - timing views for ``func`` and ``shift`` at ``ss``, ``ff`` and ``tt``,
+       each written in a session of its own from the routed layout and the
+       SPEF above
+   * - ``LEVEL_grades.txt``
+     - the comparison of the two grades' constraints and timing views, pair
+       by pair
+
+On release 1.4's commit ``make views`` writes a single set under grade 1's
+constraints, the only ones it has, as ``LEVEL_MODE.sdc`` and
+``LEVEL_MODE_CORNER.lib``. The top's timing views of that commit, the
+released top's and the ECO's, name their Liberty cell ``fakeregfile_128x64``
+instead of ``sdd_top``, because the script reused the variable of the cell
+name while it looked for the register files. The chip must rename the cell
+to ``sdd_top`` before it loads them. By the script, nothing else in them
+changes, and the partition's views are not affected. Later commits write
+the right name and check it.
 
 ``make signoff`` runs the whole sign-off. It builds both levels to GDS and
 views, runs ``signoff`` on the partition and then on the top, and runs the
@@ -981,6 +1000,215 @@ On release 1.4's commit, ``make views`` writes the ECO's views into
 module, the LEF macro, the Liberty cell and the GDS top cell keep the name
 ``sdd_top``, and the constraints are release 1.3's.
 
+
+Release 2.0 and the two speed grades
+====================================
+
+Release 2.0 is the coming release. It is one die that is sold at either
+speed grade (*Balakar-SDD specification*, Speed grades). Its RTL holds
+ECO 2, and one layout of each level is built with grade 2's constraints and
+judged by the sign-off configurations of both grades. It is not signed off
+yet, so release 1.4 stays the one to integrate. The figures in this section
+come from run 19's layouts, built with the flow scripts of commit 8d18939.
+The views of both grades were written from a copy of that build by the view
+rules that come with these notes.
+
+Clocks and constraints
+----------------------
+
+Only the core and lane clocks change with the grade. The ring clock and
+the scan shift clock run at 100 MHz in both. The constraints take each
+period rounded down to the picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Grade 1, 26.5625 GBd
+     - Grade 2, 28.125 GBd
+   * - ``core_clk``
+     - 1.0625 GHz, 941 ps, setup uncertainty 28 ps
+     - 1.125 GHz, 888 ps, setup uncertainty 27 ps
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 933.84 MHz, 1,070 ps, setup uncertainty 32 ps
+     - 988.77 MHz, 1,011 ps, setup uncertainty 31 ps
+   * - ``ring_clk``
+     - 100 MHz
+     - 100 MHz
+   * - every clock in ``shift``
+     - 100 MHz
+     - 100 MHz
+   * - Constraints of the top
+     - ``constraints/sdd_top.func.sdc``, ``constraints/sdd_top.shift.sdc``
+     - ``constraints/sdd_top_grade2.func.sdc``,
+       ``constraints/sdd_top_grade2.shift.sdc``
+   * - Constraints of the partition
+     - ``constraints/sdd_lane.func.sdc``, ``constraints/sdd_lane.shift.sdc``
+     - ``constraints/sdd_lane_grade2.func.sdc``,
+       ``constraints/sdd_lane_grade2.shift.sdc``
+   * - Sign-off configurations
+     - ``signoff/sdd_lane.toml``, ``signoff/sdd_top.toml``
+     - ``signoff/sdd_lane_grade2.toml``, ``signoff/sdd_top_grade2.toml``
+
+The port budgets of `Port timing`_ are the same at both grades, because
+the neighbouring blocks keep theirs. At grade 2 they leave 500 ps from a
+lane port to its port register and 481 ps from the output register to an
+``llr_*`` port. Every crossing between clocks inside the block, and every
+raw reset on its way to its synchronizers, is bounded by 888 ps, grade 2's
+core period, without clock latency and without a hold check, in the
+constraints of both grades. A bound of one grade 1 period (941 ps, as in
+release 1.4) would let a crossing take more than a core cycle at grade 2.
+
+Telling the dies apart
+----------------------
+
+Both grades are the same die with the same masks. The grade is set at
+test, and nothing on the die records it. ``STATUS`` [15:12] ``REVISION``
+reads 2 on this die, 1 on release 1.4's and 0 up to release 1.3
+(*Balakar-SDD interface*, Register ring). ``ID`` reads 0x5DD0 on all of
+them, so the chip's test program and firmware tell release 2.0 from
+release 1.4 by ``REVISION``. Every mask differs from release 1.4's.
+
+Boundary
+--------
+
+The new die keeps the boundary of the released levels, so a chip floorplan
+made for release 1.x takes it, and `Pins`_ and `Outline and layers`_ hold.
+Sign-off's frozen check holds each level to its released DEF under the
+configurations of both grades, and run 19's layouts passed it under all
+four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kept from
+     - Kept
+   * - ``sdd_top``
+     - release 1.2
+     - ports, pins, pin order and the 147.42 x 378.81 um outline
+   * - ``sdd_lane``
+     - release 1.1
+     - ports, pins, pin order and the 84.458 x 84.62 um outline
+       (7,146.8 um2)
+
+Scan chains
+-----------
+
+The chains keep their ports, clocks and lengths, but their flops are
+stitched again on the new layouts, the top's along its new clock trees, so
+the chip's scan patterns must be made again for the new die. The lengths below are those of the flow's scan
+report on run 19's layouts. Run 19's scan shift check saw the first bit of
+every chain after exactly its length, with the polarity given. A chain of
+odd length returns its input inverted, because the kit's scan flop has an
+inverted output only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length in flops
+     - ``scan_out`` against ``scan_in``
+   * - 4N and 4N+2, in partition N
+     - ``lane_clkN``
+     - 869
+     - inverted
+   * - 4N+1 and 4N+3, in partition N
+     - ``lane_clkN``
+     - 870
+     - not inverted
+   * - 16 to 19, the top's part of lane 0 to 3's domain
+     - ``lane_clk0`` to ``lane_clk3``
+     - 792 each
+     - not inverted
+   * - 20, the core domain
+     - ``core_clk``
+     - 1,745
+     - inverted
+   * - 21, the ring domain
+     - ``ring_clk``
+     - 362
+     - not inverted
+
+Views of each grade
+-------------------
+
+``make views`` writes the views of the layout once and the constraints and
+timing views once for each grade (see `Building the views`_). It then
+compares the two grades' files pair by pair, Liberty views arc by arc and
+table by table and constraints command by command, and writes the result
+to ``LEVEL_grades.txt``. Comments, and the library names that carry the
+grade, are left out of the comparison. The ``func`` views may differ
+between the grades. A ``shift`` view that differs fails the target, since
+the list below rests on their being equal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Views
+     - Grades
+     - Comparison of the two grades (run 19)
+   * - ``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL.v``, ``LEVEL_CORNER.spef``,
+       ``LEVEL_estimates.txt``
+     - one file for both
+     - written once
+   * - ``LEVEL_GRADE_shift.sdc``
+     - either file serves both
+     - equal, command for command, at both levels
+   * - ``LEVEL_GRADE_shift_CORNER.lib``
+     - either file serves both
+     - equal, value for value, at every corner and both levels
+   * - ``LEVEL_GRADE_func.sdc``
+     - one for each grade
+     - differ in the period and setup uncertainty of ``core_clk`` and the
+       lane clocks only. The port budgets are equal, because the mean
+       clock arrivals that they count from do not depend on the period.
+   * - ``LEVEL_GRADE_func_CORNER.lib``
+     - one for each grade
+     - differ in the ``minimum_period`` check of each core and lane clock
+       pin only, which is 1 ps lower at grade 2 at every corner, the
+       difference of the setup uncertainties. Every delay, setup and hold
+       check and pin capacitance is equal.
+
+The ``minimum_period`` checks at SS give each clock's margin in the views.
+The top's checks on the lane clocks cover the top's own registers only,
+because the top's views take each partition as a Liberty cell. The
+partition's own views carry its paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Grade 1, period / ``minimum_period`` at SS (ps)
+     - Grade 2, period / ``minimum_period`` at SS (ps)
+   * - ``sdd_top``, ``core_clk``
+     - 941 / 827.0
+     - 888 / 826.0
+   * - ``sdd_top``, ``lane_clk0``
+     - 1,070 / 710.9
+     - 1,011 / 709.9
+   * - ``sdd_top``, ``lane_clk1``
+     - 1,070 / 722.3
+     - 1,011 / 721.3
+   * - ``sdd_top``, ``lane_clk2``
+     - 1,070 / 764.2
+     - 1,011 / 763.2
+   * - ``sdd_top``, ``lane_clk3``
+     - 1,070 / 725.1
+     - 1,011 / 724.1
+   * - ``sdd_lane``, ``lane_clk``
+     - 1,070 / 976.5
+     - 1,011 / 975.5
+
+The top's views of both grades are timed with the partition's views that
+the flow wrote under grade 2's constraints. The partition's hand-off views
+of the two grades differ only in that one ``minimum_period`` check, and it
+does not enter the top's views, as the top's lower checks on the lane
+clocks show.
+
+
 What rests on the SRAM model
 ============================
 
@@ -1020,3 +1248,8 @@ Scheduled offsets). Two of the top's 30 drawn mutants and four of its
 80%. Each changes no output with legal inputs by a reading of the RTL, not by
 proof. Every clock figure in these notes is that of run 17, and must be taken
 again after any change to the clock trees.
+
+Release 2.0 has a second own item open in ``signoff/pending``. On run 19's
+top, lane 2's eight bank clock pins lead by 24.4 to 26.2 ps at FF after
+derates against 30 ps, and ``u_bank11`` sits 15.0 ps from its input
+registers against 15 ps.
