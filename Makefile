@@ -323,7 +323,7 @@ image-$(1): doc/images/$(1).png
 
 # The whole sign-off run on the finished level
 signoff-$(1): $(BUILD)/$(1)/final/$(1).gds
-	signoff run signoff/$(1).toml --out $(BUILD)/$(1)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(1).toml --out $(BUILD)/$(1)/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 .PHONY: synth-$(1) place-$(1) equiv-$(1) early-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) check-$(1) views-$(1) \
   image-$(1) signoff-$(1)
@@ -442,7 +442,7 @@ test-engine:
 # configuration and into a folder of its own
 define grade2_rules
 signoff-$(1)_grade2: $(BUILD)/$(1)/final/$(1).gds
-	signoff run signoff/$(1)_grade2.toml --out $(BUILD)/$(1)/signoff_grade2 -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(1)_grade2.toml --out $(BUILD)/$(1)/signoff_grade2 -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-$(1)_grade2
 endef
@@ -451,14 +451,16 @@ $(foreach level,$(LEVELS),$(eval $(call grade2_rules,$(level))))
 # Every level from a clean checkout to GDS and views, sign-off of each layout
 # at both speed grades, the top's power breakdown at both, and the own checks
 # of the targets; every step runs, and the target fails if any failed.
-# SIGNOFF_FLAGS=--release applies the release bars to the four runs.
+# The four sign-off runs go side by side, SIGNOFF_RUNS at a time with
+# SIGNOFF_RUN_CORES each. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_CORES ?= $(THREADS)
+SIGNOFF_RUNS ?= 4
+SIGNOFF_RUN_CORES ?= 3
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory final-sdd_lane views-sdd_lane final-sdd_top views-sdd_top image-sdd_lane image-sdd_top || status=1; \
-	$(MAKE) --no-print-directory signoff-sdd_lane || status=1; \
-	$(MAKE) --no-print-directory signoff-sdd_lane_grade2 || status=1; \
-	$(MAKE) --no-print-directory signoff-sdd_top || status=1; \
-	$(MAKE) --no-print-directory signoff-sdd_top_grade2 || status=1; \
+	$(MAKE) --no-print-directory --output-sync=target -k -j $(SIGNOFF_RUNS) SIGNOFF_CORES=$(SIGNOFF_RUN_CORES) \
+	  signoff-sdd_lane signoff-sdd_lane_grade2 signoff-sdd_top signoff-sdd_top_grade2 || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	$(MAKE) --no-print-directory power-breakdown-grade2 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \

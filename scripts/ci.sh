@@ -61,9 +61,11 @@ done
 step flow make THREADS="$THREADS" place-sdd_lane equiv-sdd_lane early-sdd_lane synth-sdd_top early-sdd_top \
   check-floorplan check-floorplan-faults check-floorplan-top-case
 
-# Own target checks and the power breakdown on their planted bad cases
+# Own target checks, the power breakdown and the grades' view comparison on
+# their planted bad cases
 step target-faults make THREADS="$THREADS" scripts-faults
 step power-case make power-breakdown-case
+step views-case make compare-views-case
 
 echo
 for name in "${failures[@]}"; do
