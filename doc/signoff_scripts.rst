@@ -52,7 +52,7 @@ inputs`_).
      - final netlists and parasitics
    * - ``target-offsets``
      - ``scripts/targets/clock_offsets.py``
-     - ``sdd_top``, flat
+     - ``sdd_top``, flat, with the table's slack at both speed grades
      - final netlists and parasitics, sign-off's FF extraction of the top for
        the cross-check, and writes ``doc/offsets.rst``
    * - ``target-ir``
@@ -97,7 +97,10 @@ describes ``sdd_lane_grade2`` and ``sdd_top_grade2``: the same layouts with
 grade 2's constraints and sign-off reports. ``target-flat`` and
 ``target-ir``, the checks that depend on the clocks, run on ``sdd_top`` and
 ``sdd_top_grade2``; the others do not depend on the clock periods and run
-once. ``make paths`` (``scripts/targets/path_classes.py``) reads the worst
+once. ``target-offsets`` checks the offsets once and times the hand-off
+table's setup slack under each grade's constraints
+(``--grades sdd_top sdd_top_grade2``), and fails if a grade is missing,
+describes other layouts or leaves a slack unread. ``make paths`` (``scripts/targets/path_classes.py``) reads the worst
 paths of all four by class, each flat at SS for setup and FF for hold, and
 estimates from the SS Liberty how much SLVT would close each class; it
 passes only where no class has a failing endpoint.
@@ -380,6 +383,11 @@ the items that must fail and some that must pass.
      - offsets
      - a register file whose clock branches off beside the core registers'
        leaf buffer, after a common trunk of 12 buffers, so that it lags them
+   * - ``grades_bad``
+     - offsets
+     - a grade that no level describes, a grade timed on another layout's
+       parasitics, and a grade whose constraints leave no path into or out
+       of the groups, each of which must be refused
    * - ``reset_bad``
      - reset
      - a top whose ``llr_valid`` and one partition's ``llr_frame_start`` no

@@ -53,6 +53,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", nargs=2, action="append", metavar=("LABEL", "TSV"), required=True)
     parser.add_argument("--pins", default="u_bank8,u_bank9,u_bank10,u_bank11")
+    parser.add_argument("--summary", action="store_true", help="one line a pin and build: the two paths' totals")
     args = parser.parse_args()
     builds = [(label, read(path)) for label, path in args.build]
     macros = args.pins.split(",")
@@ -64,6 +65,16 @@ def main():
         register = builds[0][1][pin][1][-1]["pin"]
         figures = [f"{lead(*tables[pin]):10.1f}" for _, tables in builds]
         print(f"{pin:22s} {register:48s} " + " ".join(figures))
+
+    if args.summary:
+        print("\nBelow the common pin, in ps: bank pin late, register early, credit at the common pin, lead")
+        for pin in pins:
+            for label, tables in builds:
+                common, bank_rows, register_rows = split(*tables[pin])
+                print(f"{pin:22s} {label:10s} {common['pin']:22s} {sum(r['incr_late_ps'] for r in bank_rows):7.1f} "
+                      f"{sum(r['incr_early_ps'] for r in register_rows):7.1f} {common['late_ps'] - common['early_ps']:6.1f} "
+                      f"{lead(*tables[pin]):6.1f}")
+        return
 
     for pin in pins:
         for side, index, key in (("bank pin, late", 0, "incr_late_ps"), ("register, early", 1, "incr_early_ps")):
