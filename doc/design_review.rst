@@ -432,7 +432,7 @@ plan before the layouts were built again.
      - The first grade 2 build takes the top through the clock trees and
        routing, and the own checks judge bank lead, macro skew and insertion
        on the routed top.
-     - the own checks on run 19's routed top (run 19: insertion 339.3 ps and every macro but one within 15 ps pass; lane 2's banks lead by only 24.4 to 26.2 ps at FF and ``u_bank11`` is 15.0 ps off, which stay open)
+     - the own checks on run 19's routed top (run 19: insertion 339.3 ps and every macro but one within 15 ps pass; lane 2's banks lead by only 24.4 to 26.2 ps at FF and ``u_bank11`` is 15.0 ps off), and closed by the release run: the routed stage's exit check and the own checks on release 2.0's layouts (run 21)
    * - G4
      - serious
      - The flat deficit. Release 1.3's layout, timed flat at grade 2, misses
@@ -468,6 +468,73 @@ plan before the layouts were built again.
      - ``STATUS`` [15:12] ``REVISION`` reads 2 on the new die.
      - the bench, which checks ``REVISION`` in every ``STATUS`` response and
        fails in every run on an RTL that reads 1
+
+Review of the bank lead closure
+===============================
+
+Lane 2's bank clocks came out short on run 19's routed top. This review
+worked five cases through the fix before release 2.0 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - A clock trim that stops at 30.0 ps on the placement estimate comes
+       out short once routed. In run 19 lane 2 was set 6 ps above lane 0 on
+       the estimate and came out 8.5 ps below it routed.
+     - A last routing stage of the top (``flow/sdd_top/bank_clock_eco.tcl``)
+       measures every bank pin on routed, extracted wires, trims a short
+       lane below its first trim stage, routes and extracts each edit before
+       judging it, and hands on its database only when its exit check
+       passes. The clock scripts also trim the near lanes after every lane
+       has moved, which was most of the miss (run 20).
+     - the stage's exit check in every build (on run 19's routed top it
+       failed 9 items with no edit allowed, and took lane 2 from 24.4 to
+       39.3 ps with one), and the release run (run 21)
+   * - H2
+     - serious
+     - A change on the spine repeater's output net moves the centre node
+       and every ``core_clk`` register, with lane 0's lead 2.9 ps over its
+       bound and the insertion 10.7 ps under its.
+     - The stage changes only cells below a lane's first trim stage, which
+       it finds by following the pins' clock paths to that net, and never
+       the net's pins or their masters.
+     - the stage's exit check of every pin, macro, the group, insertion and
+       skew (run 20's build: lane 0 32.8 ps, insertion 339.6 ps), and the
+       release run (run 21)
+   * - H3
+     - moderate
+     - Release 1.4 has no grade 2 sign-off, and cannot get one, since the
+       locked bench expects ``REVISION`` 2 and its own bench scaled the ring
+       clock. A comparison could present it as judged at grade 2.
+     - Release 1.4's grade 2 column holds only run 19's flat timing of
+       release 1.3's layout at grade 2, named as such, with power and drop
+       marked not run.
+     - the README's release table
+   * - H4
+     - moderate
+     - The lock excludes ``tb/extra`` and ``tb/pending``, so a check that
+       compared the whole bench folder would refuse the kept directed bench.
+     - The rule is ``signoff lock`` passing with the directed bench kept;
+       CI runs the lock on all four configurations.
+     - CI's lock steps
+   * - H5
+     - moderate
+     - The pending rows could carry old figures, the power aim could be
+       judged at the wrong grade, and a bank lead miss could be read as
+       affecting one grade only.
+     - ``power_own`` carries the release run's figures and is judged at
+       grade 1's clocks with grade 2's beside it; the README says that a bank
+       lead miss, a figure of the one layout at FF, leaves both grades
+       unsigned.
+     - ``signoff/pending`` and the README after the release run (run 21)
 
 Known limit
 ===========
