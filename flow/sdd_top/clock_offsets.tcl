@@ -574,8 +574,12 @@ foreach port $::env(REPAIR_FREE_PORTS) {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Setup and hold at both corners
+# Setup and hold at both corners, with the data ports' buffers kept
+source [file join [file dirname [info script]] port_buffers.tcl]
+set port_buffers [data_port_buffers]
+set_dont_touch $port_buffers
 repair_timing_helper
+unset_dont_touch $port_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

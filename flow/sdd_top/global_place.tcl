@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 975 "$moved cells moved out of the keep-out"
 
 source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_bare_inputs BUFx3_ASAP7_75t_R
 
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 

@@ -2,7 +2,8 @@
 
 # The port buffers stay, since sign-off wants a buffer between every port
 # and its logic and the power recovery would take some out as unneeded
-set port_buffers [get_cells -quiet {input[0-9]* output[0-9]*}]
+source [file join [file dirname [info script]] port_buffers.tcl]
+set port_buffers [concat [get_cells -quiet {input[0-9]* output[0-9]*}] [data_port_buffers]]
 set_dont_touch $port_buffers
 
 set_propagated_clock [all_clocks]

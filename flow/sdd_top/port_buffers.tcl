@@ -60,4 +60,22 @@ proc buffer_bare_inputs {cell} {
   utl::info FLW 919 "[llength $added] input ports buffered again: [join $added {, }]"
 }
 
-buffer_bare_inputs BUFx3_ASAP7_75t_R
+# Buffers on the data ports' nets, which a repair must not take out or
+# remap: in run 20's first top the clock tree step's repairs merged
+# lane2_valid's buffer into an AND2
+proc data_port_buffers {} {
+  set buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ni {INPUT OUTPUT} || $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match "BUF*" [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend buffers [$inst getName]
+      }
+    }
+  }
+  return [get_cells -quiet [lsort -unique $buffers]]
+}
