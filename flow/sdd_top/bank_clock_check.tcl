@@ -18,7 +18,7 @@ foreach corner {slow fast} {
 set inputs [get_pins -hierarchical u_bank*.u_ram/*_in*]
 set ends [find_timing_paths -path_delay min -scenes fast -to $inputs -group_path_count 1]
 if {![llength $ends]} {
-  utl::error FLW 945 "no hold path into the banks under $::env(BANK_CHECK_SDC)"
+  utl::error FLW 845 "no hold path into the banks under $::env(BANK_CHECK_SDC)"
 }
 set bank_hold [get_property [lindex $ends 0] slack]
 with_output_to_variable setup { report_worst_slack -max -digits 2 }
@@ -30,7 +30,7 @@ set failed 0
 set report [open $::env(BANK_CHECK_OUT) w]
 foreach {name value} [list "hold into the banks at FF" $bank_hold "worst setup" $setup "worst hold" $hold] {
   if {![string is double -strict $value]} {
-    utl::error FLW 946 "$name under $::env(BANK_CHECK_SDC) was not read: $value"
+    utl::error FLW 846 "$name under $::env(BANK_CHECK_SDC) was not read: $value"
   }
   set ok [expr {$value >= 0}]
   incr failed [expr {!$ok}]
@@ -38,5 +38,5 @@ foreach {name value} [list "hold into the banks at FF" $bank_hold "worst setup" 
 }
 close $report
 if {$failed} {
-  utl::error FLW 947 "$failed items failed under $::env(BANK_CHECK_SDC) ($::env(BANK_CHECK_OUT))"
+  utl::error FLW 847 "$failed items failed under $::env(BANK_CHECK_SDC) ($::env(BANK_CHECK_OUT))"
 }

@@ -54,7 +54,7 @@ foreach macro [lsort -dictionary [lmap cell [get_cells -hierarchical u_bank*.u_r
   }
 }
 if {[llength $bank_pins] != 32} {
-  utl::error FLW 950 "expected 32 bank clock pins, found [llength $bank_pins]"
+  utl::error FLW 850 "expected 32 bank clock pins, found [llength $bank_pins]"
 }
 
 proc lane_of {pin} {
@@ -66,7 +66,7 @@ proc lane_of {pin} {
 proc timer_arrivals {pin scene} {
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
   if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    utl::error FLW 951 "no rising core_clk arrival at [get_full_name $pin] ($scene)"
+    utl::error FLW 851 "no rising core_clk arrival at [get_full_name $pin] ($scene)"
   }
   return [list $early $late]
 }
@@ -459,7 +459,7 @@ proc routed_pass {edit} {
   set markers [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
   if {$markers} {
-    utl::error FLW 952 "the pass left $markers router violations ($::out/pass_route_drc.rpt)"
+    utl::error FLW 852 "the pass left $markers router violations ($::out/pass_route_drc.rpt)"
   }
   extract
 }
@@ -482,12 +482,12 @@ for {set pass 1} {$pass <= $::env(BANK_ECO_PASSES)} {incr pass} {
   set short {}
   foreach lane {0 1 2 3} {
     set least [least_lead $figures $lane]
-    utl::info FLW 953 [format "pass %d: lane %d least lead %.1f ps at FF on routed wires" $pass $lane $least]
+    utl::info FLW 853 [format "pass %d: lane %d least lead %.1f ps at FF on routed wires" $pass $lane $least]
     if {$least >= $aim || $lane in $exhausted} {
       continue
     }
     if {![llength [candidates $lane]]} {
-      utl::info FLW 955 "lane $lane is below the aim and has no trim stage or pad below its first stage"
+      utl::info FLW 855 "lane $lane is below the aim and has no trim stage or pad below its first stage"
       lappend exhausted $lane
       continue
     }
@@ -507,7 +507,7 @@ for {set pass 1} {$pass <= $::env(BANK_ECO_PASSES)} {incr pass} {
   set best_lead {}
   foreach edit [candidates $lane] {
     lassign [predict $lane $edit] lead group most
-    utl::info FLW 954 [format "lane %d: %s predicts least lead %.1f ps at FF, group %.1f ps and most %.1f ps at SS" \
+    utl::info FLW 854 [format "lane %d: %s predicts least lead %.1f ps at FF, group %.1f ps and most %.1f ps at SS" \
       $lane [join $edit] $lead $group $most]
     if {$group > $group_high || $most > $::env(BANK_PIN_SLOW_MOST) || $lead <= [least_lead $figures $lane]} {
       continue
@@ -518,11 +518,11 @@ for {set pass 1} {$pass <= $::env(BANK_ECO_PASSES)} {incr pass} {
     }
   }
   if {$best == {}} {
-    utl::info FLW 955 "lane $lane has no edit left that adds lead within the bounds at SS"
+    utl::info FLW 855 "lane $lane has no edit left that adds lead within the bounds at SS"
     lappend exhausted $lane
     continue
   }
-  utl::info FLW 956 [format "pass %d: lane %d %s, predicted least lead %.1f ps" $pass $lane [join $best] $best_lead]
+  utl::info FLW 856 [format "pass %d: lane %d %s, predicted least lead %.1f ps" $pass $lane [join $best] $best_lead]
   routed_pass $best
   lappend edits_made $best
   register_arrivals
@@ -545,7 +545,7 @@ foreach item [exit_items $figures] {
 }
 close $report
 if {$failed} {
-  utl::error FLW 957 "$failed items of the bank clock exit check failed ($out/exit_check.rpt)"
+  utl::error FLW 857 "$failed items of the bank clock exit check failed ($out/exit_check.rpt)"
 }
 write_db $::env(BANK_ECO_OUT)
-utl::info FLW 958 "bank clock exit check passed after [llength $edits_made] edits"
+utl::info FLW 858 "bank clock exit check passed after [llength $edits_made] edits"

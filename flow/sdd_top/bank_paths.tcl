@@ -79,7 +79,7 @@ proc clock_path {sink} {
 proc arrivals {pin scene} {
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
   if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    utl::error FLW 960 "no rising clock arrival at [get_full_name $pin] ($scene)"
+    utl::error FLW 860 "no rising clock arrival at [get_full_name $pin] ($scene)"
   }
   return [list $early $late]
 }
@@ -142,4 +142,4 @@ foreach macro [lsort -dictionary [lmap cell [get_cells -hierarchical u_bank*.u_r
   }
 }
 close $table
-utl::info FLW 961 "clock paths of 32 bank pins written to $::env(BANK_PATHS_OUT)"
+utl::info FLW 861 "clock paths of 32 bank pins written to $::env(BANK_PATHS_OUT)"

@@ -169,8 +169,8 @@ $(BUILD)/sdd_top/bank/figures.txt: $(BUILD)/sdd_top/bank/inputs.sha
 	BANK_ECO_SPEF=$(@D)/extracted.spef BANK_ECO_SDC=constraints/sdd_top$(FLOW_GRADE).func.sdc \
 	$(top_bank_bounds) $(top_bank_settings) \
 	  $(PNR_RUN) flow/sdd_top/bank_clock_eco.tcl > $(@D)/bank.log 2>&1 || \
-	  { grep -h "FLW-09[45]" $(@D)/bank.log; cat $(@D)/exit_check.rpt 2>/dev/null; tail -5 $(@D)/bank.log; exit 1; }
-	@grep -h "FLW-095[36]" $(@D)/bank.log
+	  { grep -h "FLW-08[45]" $(@D)/bank.log; cat $(@D)/exit_check.rpt 2>/dev/null; tail -5 $(@D)/bank.log; exit 1; }
+	@grep -h "FLW-085[36]" $(@D)/bank.log
 	@cat $(@D)/exit_check.rpt
 	for sdc in $(top_bank_checks); do \
 	  SLOW_LIBS="$(top_slow_libs)" FAST_LIBS="$(top_fast_libs)" BANK_ECO_OUT=$(@D)/candidate.odb \
