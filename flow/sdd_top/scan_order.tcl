@@ -136,14 +136,19 @@ foreach pair $::env(SCAN_CHAINS) {
   }
   set last_leaf [lindex [lsort -real -index 0 $port_distance] 0 1]
 
-  # Likewise the leaf nearest to scan_in goes first, from its flop nearest
-  # the port. Taken by arrival alone, chain 20 began at a flop 237 ps of
-  # repeaters away from its port, the thinnest input path at grade 2.
+  # Likewise the leaf nearest to scan_in, other than the last, goes first,
+  # from its flop nearest the port. Taken by arrival alone, chain 20 began at
+  # a flop 237 ps of repeaters away from its port, the thinnest input path at
+  # grade 2. Its scan_in and scan_out stand 1 um apart, so the leaf nearest
+  # to both stays last.
   set in_box [$scan_in getBBox]
   set in_x [expr {([$in_box xMin] + [$in_box xMax]) / 2}]
   set in_y [expr {([$in_box yMin] + [$in_box yMax]) / 2}]
   set in_distance {}
   dict for {leaf members} $leaves {
+    if {$leaf == $last_leaf} {
+      continue
+    }
     set distances [lmap flop $members {
       lassign [$flop getLocation] x y
       expr {abs($x - $in_x) + abs($y - $in_y)}
@@ -152,7 +157,7 @@ foreach pair $::env(SCAN_CHAINS) {
   }
   set first_leaf [lindex [lsort -real -index 0 $in_distance] 0 1]
   set sequence {}
-  if {$first_leaf != $last_leaf} {
+  if {$first_leaf != ""} {
     lappend sequence $first_leaf
   }
   foreach entry [lsort -real -decreasing -index 0 $keyed] {
