@@ -451,16 +451,19 @@ $(foreach level,$(LEVELS),$(eval $(call grade2_rules,$(level))))
 # Every level from a clean checkout to GDS and views, sign-off of each layout
 # at both speed grades, the top's power breakdown at both, and the own checks
 # of the targets; every step runs, and the target fails if any failed.
-# The four sign-off runs go side by side, SIGNOFF_RUNS at a time with
-# SIGNOFF_RUN_CORES each. SIGNOFF_FLAGS=--release applies the release bars.
+# The two grades' sign-off runs of a level go side by side, with
+# SIGNOFF_RUN_CORES each, the partition's first, since the top's power, drop
+# and level checks read the partition's reports. SIGNOFF_FLAGS=--release
+# applies the release bars.
 SIGNOFF_CORES ?= $(THREADS)
-SIGNOFF_RUNS ?= 4
-SIGNOFF_RUN_CORES ?= 3
+SIGNOFF_RUN_CORES ?= 7
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory final-sdd_lane views-sdd_lane final-sdd_top views-sdd_top image-sdd_lane image-sdd_top || status=1; \
-	$(MAKE) --no-print-directory --output-sync=target -k -j $(SIGNOFF_RUNS) SIGNOFF_CORES=$(SIGNOFF_RUN_CORES) \
-	  signoff-sdd_lane signoff-sdd_lane_grade2 signoff-sdd_top signoff-sdd_top_grade2 || status=1; \
+	$(MAKE) --no-print-directory --output-sync=target -k -j 2 SIGNOFF_CORES=$(SIGNOFF_RUN_CORES) \
+	  signoff-sdd_lane signoff-sdd_lane_grade2 || status=1; \
+	$(MAKE) --no-print-directory --output-sync=target -k -j 2 SIGNOFF_CORES=$(SIGNOFF_RUN_CORES) \
+	  signoff-sdd_top signoff-sdd_top_grade2 || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	$(MAKE) --no-print-directory power-breakdown-grade2 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
