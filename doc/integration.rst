@@ -60,6 +60,12 @@ numbers them.
      - the first layouts of release 2.0, their sign-off under both grades
        and the scan shift check, and here the views of both grades written
        from a copy of its build
+   * - 20
+     - *Lane 2's bank lead: cause and fix, and the closed layouts of release
+       2.0*
+     - the bank clock paths of run 19's top, the routed bank clock stage,
+       the layouts of release 2.0 with their sign-off under both grades, the
+       target checks, the scan shift check and the views of both grades
 
 These notes describe release 1.4: release 1.3's top, whose sources hold
 lane erasure, with ECO 2 on its metal layers (see `The top after ECO 2
@@ -460,7 +466,8 @@ registers of each partition run late, to give the path-metric compare its
 subtraction. Both offsets are built after the tree, and a flow that rebuilt
 the block's trees flat would balance them away, so the chip must take the
 block's trees as they are. *Scheduled clock offsets* is the hand-off table,
-and these are its figures from run 17. The bank clocks' read paths, out of
+and these are release 1.3's figures from run 17 (the table now holds
+release 2.0's, from run 20). The bank clocks' read paths, out of
 the macros through the bank select, gain the offset, and their write paths,
 into the macros, spend it.
 
@@ -1008,10 +1015,54 @@ Release 2.0 is the coming release. It is one die that is sold at either
 speed grade (*Balakar-SDD specification*, Speed grades). Its RTL holds
 ECO 2, and one layout of each level is built with grade 2's constraints and
 judged by the sign-off configurations of both grades. It is not signed off
-yet, so release 1.4 stays the one to integrate. The figures in this section
-come from run 19's layouts, built with the flow scripts of commit 8d18939.
-The views of both grades were written from a copy of that build by the view
-rules that come with these notes.
+yet, so release 1.4 stays the one to integrate.
+
+The figures in this section come from run 20's layouts, built on commit
+e8e08c7: the top's DEF with SHA-256 e7cbfd005fc1 on the partition's DEF
+273888110d60, which is run 19's partition. The release run (run 21) is to
+build the same two DEFs again and sign them off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off (run 20)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Workload power (mW)
+     - Static drop
+   * - ``sdd_lane``
+     - PASS
+     - +100.7
+     - +11.9
+     - 15.88
+     - 0.242%
+   * - ``sdd_lane_grade2``
+     - PASS
+     - +42.7
+     - +11.9
+     - 16.76
+     - 0.255%
+   * - ``sdd_top``
+     - PASS
+     - +78.7
+     - +12.0
+     - 188.48 (goal 189.2)
+     - 1.243%
+   * - ``sdd_top_grade2``
+     - PASS
+     - +26.7
+     - +12.0
+     - 199.33 (goal 200.7)
+     - 1.315%
+
+The drop is that of each level's worse net (VSS in the partition, VDD at
+the top); both levels together drop 1.461% on VDD at grade 1 and 1.547% at
+grade 2, against 3%. The top's slacks above take the partition as its
+timing views. Timed flat, with each partition's netlist and parasitics
+under its instance, the top has +70.7 ps of setup slack at SS at grade 1
+and +18.7 ps at grade 2, on a path inside the frame sequencer
+(``u_seq``), and +10.0 ps of hold slack at FF.
 
 Clocks and constraints
 ----------------------
@@ -1075,8 +1126,8 @@ Boundary
 The new die keeps the boundary of the released levels, so a chip floorplan
 made for release 1.x takes it, and `Pins`_ and `Outline and layers`_ hold.
 Sign-off's frozen check holds each level to its released DEF under the
-configurations of both grades, and run 19's layouts passed it under all
-four.
+configurations of both grades, and run 20's layouts passed it under all
+four, with no change of port, pin, pin order or outline.
 
 .. list-table::
    :header-rows: 1
@@ -1092,16 +1143,100 @@ four.
      - ports, pins, pin order and the 84.458 x 84.62 um outline
        (7,146.8 um2)
 
+Bank clocks
+-----------
+
+The new die keeps the scheduled offsets of `Scheduled offsets`_, with the
+bank clocks early and the decision registers late, and the chip must again
+take the block's trees as they are. The bank clocks of each lane are
+trimmed for the new layout, and a last routing stage of the top
+(``flow/sdd_top/bank_clock_eco.tcl``) then measures every bank clock pin on
+the routed wires and trims again, where it can, any lane that leads by
+less than 36 ps at FF. It made no edit on run 20's layout. *Lane 2's bank
+lead: cause and fix, and the closed layouts of release 2.0* gives the clock
+paths and the stage.
+
+The target checks of run 20 give the offsets below. The group of bank
+clocks leads the core clock's registers by 93.8 ps at SS (planned 80 to
+100 ps) and 59.6 ps at FF, and no pin leads by more than 100.4 ps at SS
+(by the routed stage's exit check, against a limit of 120 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS (ps)
+     - FF (ps)
+     - Hold slack left at FF (ps)
+   * - bank clocks, read paths
+     - -93.7
+     - -59.5
+     - 129.7
+   * - bank clocks, write paths
+     - -93.8
+     - -59.6
+     - 24.0
+   * - decision registers
+     - +97.5 to +103.8
+     - +46.9 to +49.6
+     - 20.5
+
+Every bank clock pin leads the core clock's registers by at least 33.0 ps
+at FF after derates, taken below the last common clock pin as a hold check
+sees it, against the 30 ps of the plan. Each macro stands within 5.4 ps of
+its input registers beyond the group's offset, against 15 ps. The hold
+slack left at FF is the same in ``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Banks
+     - Lead of each pin at FF (ps)
+     - Macro from its input registers at FF (ps)
+   * - 0
+     - ``u_bank0`` to ``u_bank3``
+     - 33.0 to 34.4
+     - 2.0 to 5.4
+   * - 1
+     - ``u_bank4`` to ``u_bank7``
+     - 44.5 to 45.5
+     - 4.1 to 5.0
+   * - 2
+     - ``u_bank8`` to ``u_bank11``
+     - 40.1 to 41.1
+     - 1.3 to 3.9
+   * - 3
+     - ``u_bank12`` to ``u_bank15``
+     - 41.0 to 41.8
+     - 2.3 to 4.2
+
+Lane 0's banks have the least margin, 3.0 ps. Their feed hangs on the spine
+repeater's input with no trim stage, so the routed stage cannot change it,
+and a later change of the layout that moved lane 0 would need a change of
+the feed. The other lanes keep 10.1 ps or more. On the same layout the
+``core_clk`` tree reaches its latest sink after 339.4 ps at SS with a skew
+of 15.9 ps (limits 350 and 80 ps), and the lane clocks after 410.6 to
+440.0 ps with skews of 15.7 to 40.3 ps (limits 595 and 100 ps).
+
 Scan chains
 -----------
 
 The chains keep their ports, clocks and lengths, but their flops are
 stitched again on the new layouts, the top's along its new clock trees, so
-the chip's scan patterns must be made again for the new die. The lengths below are those of the flow's scan
-report on run 19's layouts. Run 19's scan shift check saw the first bit of
-every chain after exactly its length, with the polarity given. A chain of
-odd length returns its input inverted, because the kit's scan flop has an
-inverted output only.
+the chip's scan patterns must be made again for the new die. The lengths
+below are those of the flow's scan report on run 20's layouts. Run 20's
+scan shift check saw the first bit of every chain after exactly its length,
+with the polarity given. A chain of odd length returns its input inverted,
+because the kit's scan flop has an inverted output only.
+
+On the new top each chain first takes the clock leaf nearest its
+``scan_in`` port, as it already took the leaf nearest its ``scan_out``
+last. Chain 20 therefore begins beside its port on the north edge, at
+``u_fifo3.rd_data[13]`` 56 um south of it behind one buffer, where run
+19's began at ``u_fifo0.rd_data[58]`` behind a string of repeaters. Its
+input path in ``func`` has +250.9 ps of setup slack at SS at grade 2
+(+65.3 ps in run 19).
 
 .. list-table::
    :header-rows: 1
@@ -1149,7 +1284,7 @@ the list below rests on their being equal.
 
    * - Views
      - Grades
-     - Comparison of the two grades (run 19)
+     - Comparison of the two grades (run 20)
    * - ``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL.v``, ``LEVEL_CORNER.spef``,
        ``LEVEL_estimates.txt``
      - one file for both
@@ -1172,6 +1307,9 @@ the list below rests on their being equal.
        difference of the setup uncertainties. Every delay, setup and hold
        check and pin capacitance is equal.
 
+The comparison of run 20's views, written from the layouts above, finds
+the same differences as run 19's, and no others.
+
 The ``minimum_period`` checks at SS give each clock's margin in the views.
 The top's checks on the lane clocks cover the top's own registers only,
 because the top's views take each partition as a Liberty cell. The
@@ -1184,20 +1322,20 @@ partition's own views carry its paths.
      - Grade 1, period / ``minimum_period`` at SS (ps)
      - Grade 2, period / ``minimum_period`` at SS (ps)
    * - ``sdd_top``, ``core_clk``
-     - 941 / 827.0
-     - 888 / 826.0
+     - 941 / 870.3
+     - 888 / 869.3
    * - ``sdd_top``, ``lane_clk0``
-     - 1,070 / 710.9
-     - 1,011 / 709.9
+     - 1,070 / 708.0
+     - 1,011 / 707.0
    * - ``sdd_top``, ``lane_clk1``
-     - 1,070 / 722.3
-     - 1,011 / 721.3
+     - 1,070 / 713.6
+     - 1,011 / 712.6
    * - ``sdd_top``, ``lane_clk2``
-     - 1,070 / 764.2
-     - 1,011 / 763.2
+     - 1,070 / 757.2
+     - 1,011 / 756.2
    * - ``sdd_top``, ``lane_clk3``
-     - 1,070 / 725.1
-     - 1,011 / 724.1
+     - 1,070 / 696.6
+     - 1,011 / 695.6
    * - ``sdd_lane``, ``lane_clk``
      - 1,070 / 976.5
      - 1,011 / 975.5
@@ -1246,10 +1384,19 @@ a limit. The bank lead at FF has little margin (30.6 ps against 30 ps, see
 Scheduled offsets). Two of the top's 30 drawn mutants and four of its
 20 control mutants survive sign-off's mutant check, which passes at 93.3% and
 80%. Each changes no output with legal inputs by a reading of the RTL, not by
-proof. Every clock figure in these notes is that of run 17, and must be taken
-again after any change to the clock trees.
+proof. Every clock figure in these notes outside `Release 2.0 and the two
+speed grades`_ is that of run 17, and must be taken again after any change
+to the clock trees.
 
-Release 2.0 has a second own item open in ``signoff/pending``. On run 19's
-top, lane 2's eight bank clock pins lead by 24.4 to 26.2 ps at FF after
-derates against 30 ps, and ``u_bank11`` sits 15.0 ps from its input
-registers against 15 ps.
+Of release 2.0's own items, the bank lead is closed and the power stays
+open.
+
+* The bank lead is closed by run 20. On run 19's top lane 2's eight bank
+  clock pins led by only 24.4 to 26.2 ps at FF after derates, and
+  ``u_bank11`` stood 15.0 ps from its input registers. On run 20's top
+  every pin leads by 33.0 ps or more and every macro stands within 5.4 ps
+  (see `Bank clocks`_).
+* The top's own workload power stays open against the aim of 70.0 mW, an
+  aim and not a limit, set at grade 1's clocks. Run 20's top draws 77.0 mW
+  of its own at grade 1's clocks and 81.1 mW at grade 2's (*Workload power
+  of the top*).
