@@ -48,4 +48,8 @@ Run  Stage reached             WNS        TNS  Hold  Overflow  DRC      Area um2
 20   sign-off PASS (grade 2)   +42.7      0    11.9  0         0 / 0    4,090.4
 20   sign-off PASS (sdd_top)   +78.7      0    12.0  0         0 / 0    3,283.8
 20   sign-off PASS (grade 2)   +26.7      0    12.0  0         0 / 0    3,283.8
+21   release PASS (sdd_lane)   +100.7     0    11.9  0         0 / 0    4,090.4
+21   release PASS (grade 2)    +42.7      0    11.9  0         0 / 0    4,090.4
+21   release PASS (sdd_top)    +78.7      0    12.0  0         0 / 0    3,283.8
+21   release PASS (grade 2)    +26.7      0    12.0  0         0 / 0    3,283.8
 ===  ========================  =========  ===  ====  ========  =======  =========
