@@ -66,6 +66,11 @@ numbers them.
      - the bank clock paths of run 19's top, the routed bank clock stage,
        the layouts of release 2.0 with their sign-off under both grades, the
        target checks, the scan shift check and the views of both grades
+   * - 21
+     - *Release 2.0: one die for both speed grades*
+     - the release run of release 2.0: its layouts built again from commit
+       fc2b345, sign-off with the release bars under both grades, and the
+       target checks
 
 These notes describe release 1.4: release 1.3's top, whose sources hold
 lane erasure, with ECO 2 on its metal layers (see `The top after ECO 2
@@ -75,11 +80,14 @@ passed on both tops, so release 1.4 is signed off. Figures of release 1.3's
 layouts come from run 17, whose DEFs run 18 built again. The top keeps the
 ports, pins and outline of release 1.2 (run 14).
 
-The sources after release 1.4 prepare release 2.0, one die that serves
-both speed grades. `Release 2.0 and the two speed grades`_ gives what
-changes for the chip. Until release 2.0 is signed off, these notes hold for
-release 1.4, whose views ``make views`` writes on its commit 8e3d77a. Views
-built on later commits are not released.
+Release 2.0, one die that serves both speed grades, is signed off since
+run 21, the release run of commit fc2b345, and is the release to integrate
+in a new chip. `Release 2.0 and the two speed grades`_ gives what changes
+for the chip and release 2.0's figures, and ``make views`` on commit fc2b345
+writes its views. The other sections hold for both releases where they
+describe the boundary, supplies, ports and test, and give release 1.4's
+figures where they name runs 17 and 18; release 1.4's views are written on
+its commit 8e3d77a.
 
 
 Outline and layers
@@ -1011,16 +1019,18 @@ module, the LEF macro, the Liberty cell and the GDS top cell keep the name
 Release 2.0 and the two speed grades
 ====================================
 
-Release 2.0 is the coming release. It is one die that is sold at either
-speed grade (*Balakar-SDD specification*, Speed grades). Its RTL holds
-ECO 2, and one layout of each level is built with grade 2's constraints and
-judged by the sign-off configurations of both grades. It is not signed off
-yet, so release 1.4 stays the one to integrate.
+Release 2.0 is one die that is sold at either speed grade
+(*Balakar-SDD specification*, Speed grades). Its RTL holds ECO 2, and one
+layout of each level is built with grade 2's constraints and judged by the
+sign-off configurations of both grades. It is signed off at both grades:
+its release run (run 21), one clean ``make signoff`` of commit fc2b345 with
+the release bars, gave SIGNOFF PASS under all four configurations, and
+every own check passed.
 
 The figures in this section come from run 20's layouts, built on commit
 e8e08c7: the top's DEF with SHA-256 e7cbfd005fc1 on the partition's DEF
-273888110d60, which is run 19's partition. The release run (run 21) is to
-build the same two DEFs again and sign them off.
+273888110d60, which is run 19's partition. The release run (run 21) built
+the same two DEFs again from commit fc2b345 and gave the same figures.
 
 .. list-table::
    :header-rows: 1
