@@ -21,3 +21,10 @@ PROVE = tools/prove.sh
 
 # Simulation of a testbench or netlist, four-state
 SIMULATE = $(SIM_EXE) sim --threads $(THREADS) -nospecify
+
+# A testbench compiled to a program, two-state from random register values.
+# The event-driven simulation of the whole top stops at time 0 on processes
+# that wake each other, so the top's benches are compiled.
+COMPILE_BENCH = $(SIM_EXE) verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-initial unique --x-assign unique -j $(THREADS)
+RUN_BENCH_ARGS = +verilator+rand+reset+2
