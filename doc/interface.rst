@@ -414,7 +414,7 @@ first of the pair (even *j*). In output word *w*, LLR *n* = 4(2e + b) + l is
 bit *b* (0 MSB, 1 LSB) of engine *e* of lane *l* at block position
 (w + 16e + 64b) mod 128. The LLR is positive for a bit of 0, from -7 to +7.
 
-Frames leave in the order in which their first lane's frame start was popped
+Frames leave in the order in which their first lane's frame start was taken
 in the core, and only whole frames leave. ``llr_valid`` is low between frames,
 and the gap between two frames is not specified (it can be zero). While
 ``llr_valid`` is low, ``llr_data`` and ``llr_cw_start`` are 0. The bus cannot
@@ -644,16 +644,18 @@ Where requests meet
      - Cannot happen. Reads use only slots that are FULL or READING, and
        writes only slots that are OPEN. Were it to happen, the macro would
        return the old data.
-   * - Frame starts of several lanes popped in one cycle
+   * - Frame starts of several lanes in one core cycle
      - Taken in lane order 0 to 3. At most one slot opens in a cycle, the
        lowest that was free at the start of the cycle, and every later lane
        of that cycle with no older slot to join joins it.
-   * - Short frame of one lane and frame starts of later lanes in one cycle
-     - The short frame's slot is dropped first, and the later lanes no longer
-       see it.
+   * - Short frame of one lane and frame starts in one cycle
+     - A short frame that a frame-start word ends is dropped before the
+       frame starts of that cycle are taken, and one that ended before block
+       index 10 is dropped at its lane's next frame start, before those of the
+       later lanes. The frame starts after the drop no longer see its slot.
    * - Frame start and a slot becoming free
      - A slot is free from the second cycle after its last read command, and a
-       dropped slot from the cycle after its drop. A frame start popped in that
+       dropped slot from the cycle after its drop. A frame start taken in that
        cycle or later may open it.
    * - Frame start and the window expiry of the slot it would join
      - A frame start taken up to 55 cycles after the slot opened joins it. In
@@ -718,8 +720,8 @@ two more words leave, and a codeword or frame may be cut short. The decoder
 must take ``core_rst_n`` too and discard a partial frame. The lanes keep
 running during the reset, and their words are dropped at the FIFOs. After the
 reset every FIFO resumes at its lane's next frame-start word, all lanes start
-unaligned, and the first frame out is the first whose four frame starts are
-written after that.
+unaligned, and the first frame out is the first whose four frame starts and
+first words reach the core after that.
 
 **Lane reset.** Partition *N*, lane interface *N* (port registers, pending
 configuration, held-out flag) and FIFO *N* on both sides are cleared. In the

@@ -327,12 +327,12 @@ Top
      - 4
      - lane *l*
      - port registers, lane reset, configuration capture, frame acceptance,
-       gap check and the held-out flag
+       gap check, the held-out flag and the frame-start count
    * - ``sdd_async_fifo``
      - 4
      - lane *l* / core
-     - 8 words of 64 LLR bits and a frame start, Gray pointers, a clock gate
-       for each word
+     - 8 words of 64 LLR bits, a frame start and its tag, Gray pointers, a
+       clock gate for each word
    * - ``sdd_write_xbar``
      - 4
      - core
@@ -370,6 +370,14 @@ lane is in reset, while it holds no configuration, and while the lane is held
 out. Once it may pass symbols again it waits for the next frame start. From an
 accepted frame start until the 144th valid symbol it counts idle cycles, and a
 gap longer than 48 lane cycles (``GAP_LIMIT``) holds the lane out.
+
+The lane interface also counts its accepted frame starts in a 2-bit Gray count,
+which the sequencer reads through a two-flop synchronizer, so the sequencer sees
+every frame start a fixed time after the port, whatever gaps follow it. The
+partition emits a frame's first word (position 0) only at the step of block
+index 10, so each valid gap before that index delays the word by its own
+length. To pair the two, the lane interface notes the count when it passes the
+symbol of block index 10, and the FIFO carries that tag with the first word.
 
 The lane interface keeps a pending and an active configuration. The active one
 has no reset. After a reset it is unknown (X in simulation) until the first
@@ -449,27 +457,43 @@ Frame sequencing
 ----------------
 
 ``sdd_frame_seq`` keeps four frame slots, each FREE, OPEN (lanes joining and
-writing), FULL (all four lanes have written 128 words) or READING. It sees the
-lanes as the words popped from their FIFOs, and handles each core cycle in
-this order:
+writing), FULL (all four lanes have written 128 words) or READING. It sees
+each lane twice: its frame starts, as steps of the lane interface's
+synchronized count, and its words, as they are popped from the FIFO. A frame
+start chooses the frame's slot, and the frame's first word, which comes 10
+valid symbols and the partition's latency later, binds to it. The sequencer
+handles each core cycle in this order:
 
 1. lane losses (a lane's reset or hold-out as the core sees it) and window
    expiries
-2. frame-start words, in lane order 0 to 3
-3. the other words
+2. popped frame-start words that end a short frame
+3. frame starts, in lane order 0 to 3
+4. popped words
 
-A popped frame-start word of lane *L* is handled as follows.
+A frame start of lane *L* is handled as follows.
 
-1. If *L* is still writing a slot in which it has not reached 128 words, its
-   previous frame was short. That slot is dropped and *L* loses its alignment.
-   The drop is already seen by the lanes after *L* in the same cycle.
+1. If *L* still holds a reservation whose first word has not come, its
+   previous frame ended before block index 10 or lost that word. The reserved
+   slot is dropped and *L* loses its alignment. The drop is already seen by
+   the lanes after *L* in the same cycle.
 2. If a slot is OPEN, younger than ``JOIN_WINDOW`` (56 core cycles) and not
    yet joined by *L*, then *L* joins the oldest such slot.
 3. Otherwise *L* opens a slot, the lowest one that was FREE at the start of
    the cycle. At most one slot opens in a cycle, and a later lane in the same
    cycle with no older slot to join joins the one just opened. The slot notes
-   whether its opener was aligned.
+   which lane opened it and whether that lane was aligned.
 4. If no slot was free, the frame is discarded and counted as dropped.
+
+The slot joined or opened becomes the reservation of *L*, with the count as its
+tag. A popped frame-start word of *L* is handled as follows.
+
+1. If *L* is still writing a slot in which it has not reached 128 words, its
+   previous frame was short. That slot is dropped and *L* loses its alignment,
+   before the frame starts of the cycle are taken.
+2. If *L* holds a reservation with the word's tag, and has no frame start in
+   the same cycle, the word is written at position 0 of the reserved slot and
+   the reservation is cleared. Otherwise the word and the rest of its frame
+   are ignored, since that frame's slot was already dropped or never taken.
 
 Further words of *L* are written at its next position in its slot. A slot whose
 four lanes have each written 128 words becomes FULL. FULL slots are read in the
@@ -478,24 +502,25 @@ free again from the second cycle after its last read command. A slot opened in
 cycle *a* can be joined in cycles *a* to *a* + 55 and expires in cycle *a* +
 56. A slot dropped in a cycle is FREE from the next cycle. While the core sees
 a lane in reset or held out, that lane's words and frame starts are ignored
-and are not counted as dropped.
+and are not counted as dropped. A dropped slot clears every writer and every
+reservation that points at it.
 
 A frame stands once it has its 128 words from every lane, and it is dropped
 whole and counted before its read begins in any of these cases:
 
 * its window expires before all four lanes have joined
-* one of its lanes is short (found at that lane's next frame start) or lost a
-  FIFO word
+* one of its lanes is short (found at that lane's next frame start or next
+  frame-start word) or lost a FIFO word
 * one of its lanes is reset or held out before finishing its part
 
 Slots a lane has already finished are kept, and a slot being read is never
 dropped, so the output never carries part of a frame.
 
 Four slots suffice with one to spare. A slot is opened, its last lane joins
-up to 55 cycles later and finishes 128 lane words, about 145 core cycles,
-after that, and the read takes 128 cycles more. The slot is then busy for at
-most about 331 core cycles, just over two frame periods, so no more than
-three slots are in use at once.
+up to 55 cycles later, writes its first word about 20 core cycles after that
+and its last about 145 core cycles later again, and the read takes 128 cycles
+more. The slot is then busy for at most about 350 core cycles, just over two
+frame periods, so no more than three slots are in use at once.
 
 Joining window
 --------------
@@ -506,20 +531,21 @@ stay below half of the 144-cycle frame, so that no lane is ever close enough to
 two frames to join either, and starts 71 or more lane cycles apart must
 therefore never join.
 
-The partition and its lane interface have the same fixed latency on every
-lane, so the skew at the FIFO write sides equals the skew at the ports. One
-lane cycle is 1.1378 core cycles. The frame-start word then crosses the write
-pointer's two-flop synchronizer, which takes two to three core cycles, and is
-popped in the cycle after. The pop skew is therefore the port skew times
-1.1378, within one core cycle either way. The 200 ppm between two lane clocks
-moves this by less than a tenth of a cycle over a frame and is neglected.
+The lane interfaces step their frame-start counts with the same fixed latency
+on every lane, so the skew between the counts equals the skew at the ports,
+whatever valid gaps follow the frame starts. One lane cycle is 1.1378 core
+cycles at both speed grades. Each count crosses a two-flop synchronizer, which
+takes two to three core cycles, so the skew that the sequencer sees is the port
+skew times 1.1378, within one core cycle either way. The 200 ppm between two
+lane clocks moves this by less than a tenth of a cycle over a frame and is
+neglected.
 
 .. list-table::
    :header-rows: 1
 
    * - Skew at the ports (lane cycles)
-     - At the write sides (core cycles)
-     - At the pops (core cycles)
+     - In core cycles
+     - At the sequencer (core cycles)
      - Joins (window 56)
    * - 32
      - 36.4
@@ -542,8 +568,8 @@ moves this by less than a tenth of a cycle over a frame and is neglected.
      - 79 to 82
      - never
 
-A lane joins when its pop comes less than 56 cycles after the pop that opened
-the slot. With 56, starts up to 47 lane cycles apart always join and starts 51
+A lane joins when its frame start reaches the sequencer less than 56 cycles
+after the one that opened the slot. With 56, starts up to 47 lane cycles apart always join and starts 51
 or more apart never do, which covers the required 32 and 71 with 15 and 20 lane
 cycles of margin. The window is 49.2 lane cycles at nominal rates, and
 ``GAP_LIMIT`` is 48 so that a lane which falls back by the window inside a
@@ -554,11 +580,21 @@ Alignment and hold-out
 
 A lane is aligned once it has completed a slot together with the other three.
 It loses alignment on its own reset, on a core reset, when a short frame of its
-own is dropped, and when it is held out. When an OPEN slot's window expires
-before all four lanes have joined, the slot is dropped, and if the lane that
-opened it was aligned, every aligned lane that did not join and is not yet held
-out is held out. An unaligned lane is never held out, whether it opened the
-slot or missed it.
+own is dropped, and when it is held out. It also loses it when a slot that it
+had joined is dropped because another of that slot's lanes was reset or held
+out, since the rest of that frame's lanes may then open a slot that it can no
+longer join. When an OPEN slot's window expires before all four lanes have
+joined, the slot is dropped, and if the lane that opened it was aligned then
+and has stayed aligned since, every aligned lane that did not join and is not
+yet held out is held out. An unaligned lane is never held out, whether it
+opened the slot or missed it.
+
+For example, lanes 0 and 1 start a frame 30 lane cycles before lanes 2 and 3,
+and lane 0 is reset in between. Lane 0's loss drops the slot that lanes 0 and 1
+joined, and lane 1 loses its alignment with it. Lanes 2 and 3 open a new slot,
+whose window expires without lanes 0 and 1, and neither is held out. Lanes 1 to
+3 stay in service, and the first frame that all four complete after lane 0's
+reload aligns them again.
 
 When a slot completes, its four lanes become aligned, except a lane that has
 lost its alignment since it joined the slot, which stays unaligned (each slot

@@ -414,6 +414,7 @@ class LaneSide:
         self.pipeline = []
         self.fifo_dropping = True
         self.discarded = 0
+        self.start_count = 0
 
     def reset_partition(self):
         self.block = None
@@ -440,6 +441,7 @@ class LaneSide:
             self.accepting = False
             self.frame_symbols = BLOCK_SYMBOLS
             self.discarded = 0
+            self.start_count = 0
             self.reset_partition()
         elif not self.cfg_valid:
             self.reload_wait -= 1
@@ -458,6 +460,8 @@ class LaneSide:
             self.accepting = True
             self.frame_symbols = 0
             self.gap = 0
+            self.start_count = (self.start_count + 1) % 4
+            system.start_counts[self.lane].append((time + 2 * system.core_period, self.start_count))
 
         # Long gap inside a frame
         if not reset and self.accepting and not self.held_out and self.frame_symbols < BLOCK_SYMBOLS:
@@ -480,7 +484,9 @@ class LaneSide:
             elif self.block < BLOCK_SYMBOLS:
                 position = self.block - LEAD_SYMBOLS - system.window
                 if 0 <= position < POSITIONS:
-                    self.pipeline.append((cycle + system.partition_latency, position == 0, (self.block_frame, position)))
+                    tag = self.start_count if position == 0 else None
+                    self.pipeline.append((cycle + system.partition_latency, position == 0,
+                                          (self.block_frame, position), tag))
                 self.block += 1
             else:
                 self.discarded = (self.discarded + 1) % 256
@@ -493,7 +499,7 @@ class LaneSide:
             fifo.clear()
             self.fifo_dropping = True
             return
-        for _, start, payload in emitted:
+        for _, start, payload, tag in emitted:
             if self.fifo_dropping and not start:
                 continue
             if len(fifo) >= FIFO_DEPTH:
@@ -501,13 +507,14 @@ class LaneSide:
                 system.log(time, "lane %d FIFO full, word dropped" % self.lane)
                 continue
             self.fifo_dropping = False
-            fifo.append((time + 2 * system.core_period, start, payload))
+            fifo.append((time + 2 * system.core_period, start, payload, tag))
 
 
 class Slot:
     def __init__(self):
         self.state = FREE
         self.order = 0
+        self.opener = None
         self.opener_aligned = False
         self.joined = set()
         self.done = set()
@@ -531,46 +538,65 @@ class Sequencer:
     def clear(self):
         self.slots = [Slot() for _ in range(SLOTS)]
         self.writers = [None] * LANES
+        self.reserved = [None] * LANES
         self.aligned = [False] * LANES
         self.epoch = [0] * LANES
         self.holdout_req = [False] * LANES
         self.read = None
         self.opened = 0
+        self.dropped_now = set()
+        self.joined_now = []
         self.frames_out = 0
         self.frames_dropped = 0
 
-    def unalign(self, lane):
+    def unalign(self, lane, time):
         self.aligned[lane] = False
         self.epoch[lane] += 1
+        for number, slot in enumerate(self.slots):
+            if slot.state == OPEN and slot.opener == lane and slot.opener_aligned:
+                slot.opener_aligned = False
+                self.system.log(time, "slot %d opener unaligned" % number)
 
     def drop(self, number, time, why):
         slot = self.slots[number]
         for lane in range(LANES):
             if self.writers[lane] is not None and self.writers[lane][0] == number:
                 self.writers[lane] = None
+            if self.reserved[lane] is not None and self.reserved[lane][0] == number:
+                self.reserved[lane] = None
         slot.state = FREE
+        self.dropped_now.add(number)
         self.frames_dropped = (self.frames_dropped + 1) % 256
         self.system.log(time, "slot %d dropped (%s)" % (number, why))
 
-    def lose_lane(self, lane, time, why):
-        for number, slot in enumerate(self.slots):
-            if slot.state == OPEN and lane in slot.joined and lane not in slot.done:
+    def held_slots(self, lane):
+        return [entry[0] for entry in (self.writers[lane], self.reserved[lane]) if entry is not None]
+
+    def lose_lane(self, lane, held, time, why):
+        for number in held:
+            peers = sorted(self.slots[number].joined - {lane})
+            if number not in self.dropped_now:
                 self.drop(number, time, "lane %d %s" % (lane, why))
-        self.writers[lane] = None
+
+            # The rest of that frame may open a slot these lanes can no longer join.
+            for peer in peers:
+                if self.aligned[peer]:
+                    self.system.log(time, "lane %d unaligned (slot %d lost)" % (peer, number))
+                self.unalign(peer, time)
         if self.aligned[lane]:
             self.system.log(time, "lane %d unaligned (%s)" % (lane, why))
-        self.unalign(lane)
+        self.unalign(lane, time)
 
-    def frame_start(self, lane, time):
-        writer = self.writers[lane]
-        if writer is not None and writer[1] < POSITIONS:
-            self.drop(writer[0], time, "short frame on lane %d" % lane)
-            self.unalign(lane)
-        self.writers[lane] = None
+    def frame_start(self, lane, count, time):
+        reserved = self.reserved[lane]
+        if reserved is not None:
+            self.drop(reserved[0], time, "lane %d frame ended before its first word" % lane)
+            self.unalign(lane, time)
 
         joinable = [number for number, slot in enumerate(self.slots)
                     if slot.state == OPEN and slot.age < self.system.join_window and lane not in slot.joined]
-        free = [number for number, slot in enumerate(self.slots) if slot.state == FREE]
+        free = [number for number, slot in enumerate(self.slots)
+                if slot.state == FREE and number not in self.dropped_now]
         if joinable:
             number = min(joinable, key=lambda index: self.slots[index].order)
             self.system.log(time, "lane %d joins slot %d at age %d" % (lane, number, self.slots[number].age))
@@ -580,6 +606,7 @@ class Sequencer:
             slot.__init__()
             slot.state = OPEN
             slot.order = self.opened
+            slot.opener = lane
             slot.opener_aligned = self.aligned[lane]
             self.opened += 1
             self.system.log(time, "lane %d opens slot %d%s" % (lane, number, " (aligned)" if slot.opener_aligned else ""))
@@ -588,19 +615,35 @@ class Sequencer:
             self.system.log(time, "lane %d frame discarded, no free slot" % lane)
             return
         self.slots[number].joined.add(lane)
-        self.slots[number].join_epoch[lane] = self.epoch[lane]
-        self.writers[lane] = (number, 0)
+        self.joined_now.append((number, lane))
+        self.reserved[lane] = (number, count)
+
+    def end_short_frame(self, lane, time):
+        writer = self.writers[lane]
+        if writer is not None:
+            self.drop(writer[0], time, "short frame on lane %d" % lane)
+            self.unalign(lane, time)
+
+    def first_word(self, lane, payload, tag, starting, time):
+        reserved = self.reserved[lane]
+        if reserved is None or reserved[1] != tag or starting:
+            self.system.log(time, "lane %d first word ignored" % lane)
+            return
+        self.reserved[lane] = None
+        self.writers[lane] = (reserved[0], 0)
+        self.write(lane, payload, time)
 
     def write(self, lane, payload, time):
         writer = self.writers[lane]
-        if writer is None or writer[1] >= POSITIONS:
+        if writer is None:
             return
         number, position = writer
         slot = self.slots[number]
         slot.words[lane][position] = payload
-        self.writers[lane] = (number, position + 1)
         if position + 1 < POSITIONS:
+            self.writers[lane] = (number, position + 1)
             return
+        self.writers[lane] = None
         slot.done.add(lane)
         if len(slot.done) == LANES:
             slot.state = FULL
@@ -610,20 +653,19 @@ class Sequencer:
                 if slot.join_epoch[member] == self.epoch[member] or self.system.align_rule == "literal":
                     self.aligned[member] = True
 
-    def expire(self, time):
+    def expire(self, time, blocked):
         for number, slot in enumerate(self.slots):
             if slot.state != OPEN:
                 continue
             slot.age = min(slot.age + 1, 255)
             if slot.age != self.system.join_window or len(slot.joined) == LANES:
                 continue
-            opener_aligned = slot.opener_aligned
             missing = [lane for lane in range(LANES) if lane not in slot.joined]
             self.drop(number, time, "window expired without lane %s" % ",".join(str(lane) for lane in missing))
-            if not opener_aligned:
+            if not slot.opener_aligned:
                 continue
             for lane in missing:
-                if self.aligned[lane] and not self.held_out_sync[lane].stages[1]:
+                if self.aligned[lane] and not blocked[lane]:
                     self.holdout_req[lane] = True
                     self.system.log(time, "hold-out request for lane %d" % lane)
 
@@ -659,6 +701,13 @@ class Sequencer:
         lane_reset = [self.lane_reset_sync[lane].clock(in_intervals(time, system.lanes[lane].stimulus.resets))
                       for lane in range(LANES)]
         held_out = [self.held_out_sync[lane].clock(system.lanes[lane].held_out) for lane in range(LANES)]
+        blocked = [lane_reset[lane] or held_out[lane] for lane in range(LANES)]
+
+        # Steps of the synchronized frame-start counts
+        counts = []
+        for lane in range(LANES):
+            queue = system.start_counts[lane]
+            counts.append(queue.pop(0)[1] if queue and queue[0][0] <= time else None)
 
         if core_reset:
             self.clear()
@@ -666,31 +715,53 @@ class Sequencer:
                 fifo.clear()
             self.cycle += 1
             return
+        self.dropped_now = set()
+        self.joined_now = []
 
+        # Expiries and lane losses. A lost lane takes the slots it held at the start of the cycle, so a
+        # slot that expires in the same cycle still takes its other lanes' alignment.
+        held = [self.held_slots(lane) for lane in range(LANES)]
+        self.expire(time, blocked)
         for lane in range(LANES):
             if lane_reset[lane]:
                 system.fifos[lane].clear()
-            if lane_reset[lane] or held_out[lane]:
-                if self.writers[lane] is not None or self.aligned[lane] or any(
-                        slot.state == OPEN and lane in slot.joined and lane not in slot.done for slot in self.slots):
-                    self.lose_lane(lane, time, "reset" if lane_reset[lane] else "held out")
-                else:
-                    self.unalign(lane)
-            if held_out[lane]:
+            if blocked[lane]:
+                self.lose_lane(lane, held[lane], time, "reset" if lane_reset[lane] else "held out")
                 self.holdout_req[lane] = False
 
         self.step_read(time)
 
+        # Popped words. A frame-start word ends a short frame before the frame starts of the cycle are taken.
+        popped = [None] * LANES
         for lane in range(LANES):
             fifo = system.fifos[lane]
-            if lane_reset[lane] or not fifo or fifo[0][0] > time:
+            if not fifo or fifo[0][0] > time:
                 continue
-            _, start, payload = fifo.pop(0)
-            if start:
-                self.frame_start(lane, time)
-            self.write(lane, payload, time)
+            entry = fifo.pop(0)
+            if blocked[lane]:
+                continue
+            popped[lane] = entry
+            if entry[1]:
+                self.end_short_frame(lane, time)
 
-        self.expire(time)
+        # Frame starts
+        for lane in range(LANES):
+            if counts[lane] is not None and not blocked[lane]:
+                self.frame_start(lane, counts[lane], time)
+
+        # Words
+        for lane in range(LANES):
+            if popped[lane] is None:
+                continue
+            _, start, payload, tag = popped[lane]
+            if start:
+                self.first_word(lane, payload, tag, counts[lane] is not None, time)
+            else:
+                self.write(lane, payload, time)
+
+        # A lane that joins and loses alignment in the same cycle is not stale in that slot.
+        for number, lane in self.joined_now:
+            self.slots[number].join_epoch[lane] = self.epoch[lane]
         self.cycle += 1
 
 
@@ -712,6 +783,7 @@ class FrameSystem:
         self.holdout = holdout
         self.align_rule = align_rule
         self.fifos = [[] for _ in range(LANES)]
+        self.start_counts = [[] for _ in range(LANES)]
         self.events = []
         self.bus = []
         self.frames = []

@@ -324,6 +324,36 @@ def lanes(frames, gaps=None, resets=None, cycles=None):
     return result
 
 
+IDLE = (False, False, None)
+
+
+def scheduled(starts, gaps=(), lengths=None):
+    """Frame f from lane cycle starts[f], with gaps[f] as (symbol_index, length) pauses inside it."""
+    gaps = dict(gaps)
+    lengths = lengths or {}
+    cycles = []
+    for frame, start in enumerate(starts):
+        if start < len(cycles):
+            raise ValueError("frame %d starts before the one ahead of it ends" % frame)
+        cycles.extend([IDLE] * (start - len(cycles)))
+        pauses = dict(gaps.get(frame, ()))
+        for index in range(lengths.get(frame, model.BLOCK_SYMBOLS)):
+            cycles.extend([IDLE] * pauses.get(index, 0))
+            cycles.append((True, index == 0, frame))
+    return cycles
+
+
+def periodic(frames, period, skew=None, shift=None, gaps=None, lengths=None, resets=None):
+    """Frames every period lane cycles. skew is per lane, and shift, gaps and lengths per lane and frame."""
+    result = []
+    for lane in range(model.LANES):
+        moved = (shift or {}).get(lane, {})
+        starts = [LEAD + (skew or {}).get(lane, 0) + period * frame + moved.get(frame, 0) for frame in range(frames)]
+        traffic = scheduled(starts, (gaps or {}).get(lane, {}), (lengths or {}).get(lane))
+        result.append(model.LaneInput(traffic, phase=37 * lane, resets=(resets or {}).get(lane, ())))
+    return result
+
+
 class SequencerTest(unittest.TestCase):
 
     def test_steady_frames(self):
@@ -407,6 +437,74 @@ class SequencerTest(unittest.TestCase):
         self.assertEqual(ids[:3], [0, 1, 2])
         self.assertGreater(len(ids), 4)
         self.assertNotIn(None, ids)
+
+
+class JoinTest(unittest.TestCase):
+    """Joining timed from the accepted frame starts, and the hold-outs that follow a lost frame."""
+
+    PERIOD = 264
+
+    def test_gaps_before_first_word_still_join(self):
+        # In frame 2 lane 2 pauses before block index 10, where its first word leaves the partition.
+        plans = [({2: {2: 32}}, [(index, 20)]) for index in range(1, 11)]
+        plans += [({}, [(first, 30), (second, 30)]) for first in range(1, 5) for second in range(6, 11)]
+        for shift, pauses in plans:
+            with self.subTest(shift=shift, pauses=pauses):
+                lanes_in = periodic(5, self.PERIOD, shift=shift, gaps={2: {2: pauses}})
+                system = model.FrameSystem(lanes_in).run(1800)
+                self.assertEqual(system.frame_ids(), list(range(5)))
+                self.assertEqual(system.held_out(), [False] * 4)
+                self.assertEqual(system.sequencer.frames_dropped, 0)
+
+    def test_early_start_never_joins(self):
+        # Lane 1 starts frame 2 60 cycles early, and its gaps bring its first word level with the others.
+        # Its slot is opened aligned and expires before they start, so they are held out.
+        for first in range(1, 5):
+            for second in range(6, 11):
+                with self.subTest(first=first, second=second):
+                    lanes_in = periodic(5, self.PERIOD, shift={1: {2: -60}}, gaps={1: {2: [(first, 25), (second, 25)]}})
+                    system = model.FrameSystem(lanes_in).run(1800)
+                    self.assertEqual(system.frame_ids(), [0, 1])
+                    self.assertEqual(system.held_out(), [True, False, True, True])
+                    self.assertIn("window expired without lane 0,2,3", system.timeline())
+
+    def test_lane_reset_takes_peer_alignment(self):
+        # Lane 0's reset drops the slot it opened with lane 1. At the shorter delays lanes 2 and 3 start
+        # after that and open a slot of their own, whose expiry must not hold lane 1 out.
+        period = 576
+        frame_start = LEAD + 2 * period
+        length = round(60000 / model.LANE_PERIOD)
+        for delay in range(27, 40):
+            with self.subTest(delay=delay):
+                resets = {0: [(frame_start + delay, frame_start + delay + length)]}
+                lanes_in = periodic(6, period, skew={2: 30, 3: 30}, resets=resets)
+                system = model.FrameSystem(lanes_in).run(4400)
+                self.assertEqual(system.frame_ids(), [0, 1, 3, 4, 5])
+                self.assertEqual(system.held_out(), [False] * 4)
+                self.assertNotIn("hold-out request", system.timeline())
+
+    def test_gap_hold_out_takes_peer_alignment(self):
+        # Lane 0 is held out by a gap of 49 in frame 2, after its first word, while lanes 2 and 3 join late.
+        traffic = {lane: model.frame_traffic(6, lead=LEAD + (47 if lane >= 2 else 0)) for lane in range(model.LANES)}
+        traffic[0] = model.frame_traffic(6, lead=LEAD, gaps=[(2 * model.BLOCK_SYMBOLS + 11, 49)])
+        system = model.FrameSystem(lanes(6, cycles=traffic)).run(1400)
+        self.assertEqual(system.held_out(), [True, False, False, False])
+        self.assertEqual(system.frame_ids(), [0, 1])
+        self.assertNotIn("hold-out request", system.timeline())
+
+    def test_short_frame_clears_opener(self):
+        # Lane 0 cuts frame 2 off after 20 symbols and starts frame 3 78 cycles early, pausing 32 cycles
+        # before its first word. It opens a slot while still aligned, and the short frame is found
+        # only when that first word arrives, shortly before the slot expires.
+        lanes_in = periodic(6, model.BLOCK_SYMBOLS, shift={0: {3: -78}}, gaps={0: {3: [(5, 32)]}}, lengths={0: {2: 20}})
+        system = model.FrameSystem(lanes_in).run(1300)
+        self.assertEqual(system.held_out(), [False] * 4)
+        self.assertEqual(system.frame_ids(), [0, 1, 4, 5])
+        timeline = system.timeline()
+        expired = re.search(r"slot (\d) dropped \(window expired without lane 1,2,3\)", timeline)
+        self.assertIsNotNone(expired)
+        self.assertIn("lane 0 opens slot %s (aligned)" % expired.group(1), timeline)
+        self.assertIn("slot %s opener unaligned" % expired.group(1), timeline)
 
 
 class RingTest(unittest.TestCase):

@@ -1,10 +1,12 @@
 // Frame sequencer: slot allocation, write positions and the read of full slots.
-// A lane's frame-start word joins the oldest open slot that the lane has not joined and that opened less
-// than JOIN_WINDOW cycles ago, or else opens a free slot, and the lane's next 127 words follow it. Lanes
+// A lane's frame start, seen through a Gray count from its lane interface, joins the oldest open slot that
+// the lane has not joined and that opened less than JOIN_WINDOW cycles ago, or else opens a free slot. Lanes
 // are taken in order 0 to 3 within a cycle, which we compute in parallel: at most one slot opens a cycle,
-// and every later lane with no older slot joins it. Once all four lanes have written a slot it is read,
-// oldest first, one bus word a cycle. Short frames, lost lanes and expired windows drop a slot whole
-// before its read begins, and a window opened by an aligned lane holds out the aligned lanes it missed.
+// and every later lane with no older slot joins it. The frame's first word, tagged with the same count,
+// later binds to that slot, and the lane's next 127 words follow it. Once all four lanes have written a
+// slot it is read, oldest first, one bus word a cycle. Short frames, lost lanes and expired windows drop a
+// slot whole before its read begins, and a window opened by an aligned lane holds out the aligned lanes
+// it missed.
 module sdd_frame_seq
   import sdd_pkg::*;
 (
@@ -15,9 +17,13 @@ module sdd_frame_seq
   input  logic [LANES-1:0]          lane_rst_n,
   input  logic [LANES-1:0]          lane_held_out,
 
+  // Accepted frame starts, Gray counts in the lane clocks
+  input  logic [LANES-1:0][1:0]     lane_start_count,
+
   // FIFO words
   input  logic [LANES-1:0]          word_valid,
   input  logic [LANES-1:0]          word_frame_start,
+  input  logic [LANES-1:0][1:0]     word_tag,
 
   // Write commands, one cycle after their word
   output logic [LANES-1:0]          write_enable,
@@ -77,10 +83,13 @@ module sdd_frame_seq
   logic [SLOTS-1:0][AGE_W-1:0] age;
   logic [SLOTS-1:0] young;
   logic [SLOTS-1:0] opener_aligned;
+  logic [SLOTS-1:0][LANES-1:0] opener;
   logic [SLOTS-1:0][SLOTS-1:0] older;
 
   logic [LANES-1:0][SLOTS-1:0] writer;
   logic [LANES-1:0][6:0] writer_position;
+  logic [LANES-1:0][SLOTS-1:0] reserved;
+  logic [LANES-1:0][1:0] reserved_tag;
   logic [LANES-1:0] aligned;
 
   logic read_active;
@@ -92,8 +101,11 @@ module sdd_frame_seq
   // Lane conditions
   logic [LANES-1:0] held_out_sync;
   logic [LANES-1:0] blocked;
-  logic [LANES-1:0] start;
+  logic [LANES-1:0] frame_start;
+  logic [LANES-1:0] start_word;
   logic [LANES-1:0] data_word;
+  logic [LANES-1:0][1:0] start_count_sync;
+  logic [LANES-1:0][1:0] start_count_seen;
 
   sdd_sync #(.WIDTH(LANES)) u_held_out_sync (
     .clk(clk),
@@ -111,7 +123,26 @@ module sdd_frame_seq
     end
   end
 
-  assign start = word_valid & word_frame_start & ~blocked;
+  // A frame start is a step of the lane's synchronized count. The count's
+  // copy follows it while the lane is blocked, so a lane reset, which clears
+  // the count, is never taken for a frame start.
+  sdd_sync #(.WIDTH(2 * LANES)) u_start_sync (
+    .clk(clk),
+    .d(lane_start_count),
+    .q(start_count_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    start_count_seen <= start_count_sync;
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      frame_start[l] = start_count_sync[l] != start_count_seen[l] && !blocked[l];
+    end
+  end
+
+  assign start_word = word_valid & word_frame_start & ~blocked;
   assign data_word = word_valid & ~word_frame_start & ~blocked;
 
   // Slot conditions
@@ -137,7 +168,8 @@ module sdd_frame_seq
   assign any_free = |is_free;
 
   // Lane losses and expired windows come first in a cycle. A lane's writer
-  // points at exactly the open slot that it joined and has not finished.
+  // points at the open slot that it is writing, and its reservation at the
+  // slot of a frame start whose first word has not come yet.
   logic [SLOTS-1:0] lane_loss;
   logic [SLOTS-1:0] expire;
 
@@ -145,7 +177,7 @@ module sdd_frame_seq
     lane_loss = '0;
     for (int l = 0; l < LANES; l++) begin
       if (blocked[l]) begin
-        lane_loss = lane_loss | writer[l];
+        lane_loss = lane_loss | writer[l] | reserved[l];
       end
     end
     for (int s = 0; s < SLOTS; s++) begin
@@ -153,14 +185,32 @@ module sdd_frame_seq
     end
   end
 
-  // Frame starts in lane order. A lane with no older slot to join takes the
-  // lowest slot that was free at the start of the cycle, and every later lane
-  // with no older slot joins that one, so at most one slot opens a cycle.
-  // A slot that a short frame drops is free from the next cycle.
+  // A frame-start word that finds its lane still writing a slot in which it
+  // has not reached 128 words ends a short frame there. These drops are known
+  // before the frame starts of the cycle are taken.
   logic [LANES-1:0][SLOTS-1:0] raw_short;
-  logic [SLOTS-1:0] dropped_so_far;
-  logic [LANES-1:0][SLOTS-1:0] dropped_before;
   logic [LANES-1:0][SLOTS-1:0] short_drop;
+  logic [SLOTS-1:0] dropped_so_far;
+
+  always_comb begin
+    dropped_so_far = lane_loss | expire;
+    for (int l = 0; l < LANES; l++) begin
+      raw_short[l] = start_word[l] ? writer[l] : '0;
+      short_drop[l] = raw_short[l] & ~dropped_so_far;
+      dropped_so_far = dropped_so_far | raw_short[l];
+    end
+  end
+
+  // Frame starts in lane order. A frame start that finds the lane's previous
+  // reservation still waiting for its first word ends a frame too short to
+  // have one, so that slot is dropped. A lane with no older slot to join
+  // takes the lowest slot that was free at the start of the cycle, and every
+  // later lane with no older slot joins that one, so at most one slot opens a
+  // cycle. A slot that a short frame drops is free from the next cycle.
+  logic [LANES-1:0][SLOTS-1:0] raw_tiny;
+  logic [SLOTS-1:0] dropped_all;
+  logic [LANES-1:0][SLOTS-1:0] dropped_before;
+  logic [LANES-1:0][SLOTS-1:0] tiny_drop;
   logic [LANES-1:0][SLOTS-1:0] candidate;
   logic [LANES-1:0][SLOTS-1:0] oldest;
   logic [LANES-1:0] need_new;
@@ -168,24 +218,35 @@ module sdd_frame_seq
   logic [LANES-1:0] discard;
 
   always_comb begin
-    dropped_so_far = lane_loss | expire;
+    dropped_all = dropped_so_far;
     for (int l = 0; l < LANES; l++) begin
-      raw_short[l] = start[l] ? writer[l] : '0;
-      dropped_before[l] = dropped_so_far;
-      short_drop[l] = raw_short[l] & ~dropped_so_far;
-      dropped_so_far = dropped_so_far | raw_short[l];
+      raw_tiny[l] = frame_start[l] ? reserved[l] : '0;
+      dropped_before[l] = dropped_all;
+      tiny_drop[l] = raw_tiny[l] & ~dropped_all;
+      dropped_all = dropped_all | raw_tiny[l];
     end
 
     for (int l = 0; l < LANES; l++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        candidate[l][s] = start[l] && is_open[s] && young[s] && !joined[s][l] && !dropped_before[l][s];
+        candidate[l][s] = frame_start[l] && is_open[s] && young[s] && !joined[s][l] && !dropped_before[l][s];
       end
       for (int s = 0; s < SLOTS; s++) begin
         oldest[l][s] = candidate[l][s] && !(|(candidate[l] & older_than[s]));
       end
-      need_new[l] = start[l] && !(|candidate[l]);
+      need_new[l] = frame_start[l] && !(|candidate[l]);
       join_new[l] = need_new[l] && any_free;
       discard[l] = need_new[l] && !any_free;
+    end
+  end
+
+  // A frame-start word binds to the reservation of the frame start whose
+  // count it carries, and any other is ignored with the rest of its frame
+  logic [LANES-1:0] matched;
+  logic [LANES-1:0] bound;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      matched[l] = start_word[l] && !frame_start[l] && |reserved[l] && reserved_tag[l] == word_tag[l];
     end
   end
 
@@ -195,25 +256,30 @@ module sdd_frame_seq
   logic [LANES-1:0] first_new;
   logic open_aligned;
   logic [LANES-1:0][SLOTS-1:0] target;
-  logic [LANES-1:0] joins;
   logic [SLOTS-1:0][LANES-1:0] joiners;
   logic [LANES-1:0] unalign;
 
-  assign drop = dropped_so_far;
+  assign drop = dropped_all;
   assign reopen = |join_new ? lowest_free : '0;
   assign first_new = join_new & ~(join_new - 1'b1);
   assign open_aligned = |(first_new & aligned & ~unalign);
 
-  // A lane that joined an older slot loses it if a later lane's short frame
-  // drops that slot in the same cycle.
+  // A lane that joined an older slot loses it if a later lane's frame start
+  // drops that slot in the same cycle. A slot dropped for a lost lane takes
+  // the alignment of every lane that had joined it, because the rest of that
+  // frame may open a slot which those lanes can no longer join.
+  logic [LANES-1:0] peer_loss;
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       target[l] = (oldest[l] & ~drop) | (join_new[l] ? lowest_free : '0);
-      joins[l] = |target[l];
-      unalign[l] = blocked[l] || |short_drop[l];
+      peer_loss[l] = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
         joiners[s][l] = target[l][s];
+        peer_loss[l] = peer_loss[l] || (lane_loss[s] && joined[s][l]);
       end
+      unalign[l] = blocked[l] || |tiny_drop[l] || |short_drop[l] || peer_loss[l];
+      bound[l] = matched[l] && !(|(reserved[l] & drop));
     end
   end
 
@@ -313,12 +379,17 @@ module sdd_frame_seq
   end
 
   // Alignment of the lane that opened a slot, taken while the slot is free
+  // and lost with the opener's own alignment
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (!rst_n) begin
         opener_aligned[s] <= 1'b0;
+        opener[s] <= '0;
       end else if (is_free[s]) begin
         opener_aligned[s] <= open_aligned;
+        opener[s] <= first_new;
+      end else if (|(opener[s] & unalign)) begin
+        opener_aligned[s] <= 1'b0;
       end
     end
   end
@@ -348,6 +419,25 @@ module sdd_frame_seq
     end
   end
 
+  // Reservations, from a frame start to its first word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+      reserved_tag <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (blocked[l]) begin
+          reserved[l] <= '0;
+        end else if (frame_start[l]) begin
+          reserved[l] <= target[l];
+          reserved_tag[l] <= start_count_sync[l];
+        end else if (matched[l] || |(reserved[l] & drop)) begin
+          reserved[l] <= '0;
+        end
+      end
+    end
+  end
+
   // Writers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -357,8 +447,8 @@ module sdd_frame_seq
       for (int l = 0; l < LANES; l++) begin
         if (blocked[l]) begin
           writer[l] <= '0;
-        end else if (start[l]) begin
-          writer[l] <= target[l];
+        end else if (start_word[l]) begin
+          writer[l] <= bound[l] ? reserved[l] : '0;
           writer_position[l] <= 7'd1;
         end else begin
           if (last_word[l] || |(writer[l] & drop)) begin
@@ -377,14 +467,14 @@ module sdd_frame_seq
     if (!rst_n) begin
       write_enable <= '0;
     end else begin
-      write_enable <= (start & joins) | write_now;
+      write_enable <= bound | write_now;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (start[l]) begin
-        write_slot[l] <= encode(target[l]);
+      if (start_word[l]) begin
+        write_slot[l] <= encode(reserved[l]);
         write_position[l] <= '0;
       end else begin
         write_slot[l] <= encode(writer[l]);

@@ -32,7 +32,11 @@ module sdd_lane_if
 
   // Sequencer, core clock
   input  logic                     holdout_request,
-  output logic                     held_out
+  output logic                     held_out,
+
+  // Frame starts for the sequencer, and the count that goes with the frame's first word
+  output logic [1:0]               start_count,
+  output logic [1:0]               start_tag
 );
 
   // Reset and crossings in
@@ -170,6 +174,30 @@ module sdd_lane_if
       held_out <= 1'b0;
     end else if (long_gap || holdout_sync) begin
       held_out <= 1'b1;
+    end
+  end
+
+  // Frame-start count. The sequencer times its join window from each step of
+  // this count, which keeps the window independent of valid gaps before block
+  // index 10, where the partition emits the frame's first word. The count is
+  // noted at that symbol and travels with the word through the FIFO.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [1:0] start_binary;
+  // verilator lint_on UNUSEDSIGNAL
+
+  sdd_gray_counter #(.WIDTH(2)) u_start_counter (
+    .clk(lane_clk),
+    .rst_n(lane_rst_n),
+    .increment(accept_start),
+    .binary(start_binary),
+    .gray(start_count)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    if (!lane_rst_n) begin
+      start_tag <= '0;
+    end else if (accept_symbol && !frame_start_in && symbol_count == 8'(LEAD_SYMBOLS + WINDOW)) begin
+      start_tag <= start_count;
     end
   end
 

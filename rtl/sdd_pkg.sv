@@ -23,7 +23,7 @@ package sdd_pkg;
   localparam int SLOTS = 4;
   localparam int FIFO_DEPTH = 8;
 
-  // Frame joining, in core cycles at the FIFO read side
+  // Frame joining, in core cycles at the sequencer
   localparam int JOIN_WINDOW = 56;
 
   // Longest valid gap inside a frame, in lane cycles
