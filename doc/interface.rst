@@ -501,7 +501,8 @@ counts answer with the value sampled in the cycle of the access.
      - live
      - [3:0] ``HELD_OUT`` of lanes 0 to 3. [7:4] ``TRANSFER``, a configuration
        transfer to lane 0 to 3 queued, its request high or its acknowledge,
-       as the ring sees it, high. [8] commit pending. [9] ``ADDRESS_ERROR``
+       as the ring sees it, high, and in the ring cycle that takes a commit,
+       the transfers that it queues. [8] commit pending. [9] ``ADDRESS_ERROR``
        (added by ECO 2 in release 1.4), see below. [15:12] ``REVISION``, the
        die's revision: 0 up to release 1.3, 1 in release 1.4 (ECO 2, metal
        layers only), 2 from release 2.0, whose die serves both speed grades.

@@ -277,7 +277,10 @@ module sdd_ring_node
   // Read value, as the register holds it after the access
   logic [15:0] status;
   logic [15:0] read_value;
-  assign status = {REVISION, 2'b0, address_error_next, commit_pending_next, queued | busy, held_out_sync};
+  // A commit taken in this cycle queues its transfers only at the cycle's
+  // end, so the take itself shows in TRANSFER, as commit pending no longer does.
+  assign status = {REVISION, 2'b0, address_error_next, commit_pending_next, queued | {LANES{apply_commit}} | busy,
+    held_out_sync};
 
   always_comb begin
     read_value = '0;
