@@ -532,8 +532,8 @@ synchronizer in every domain it clears, so the chip needs no synchronizer of
 its own. The logic enters and leaves reset two to three cycles of its domain
 after the input changes, and a partition one cycle later again. Each reset
 works alone, and no port accepts a transfer while the logic behind it is in
-reset. The constraints bound each reset to one core period (941 ps) from its
-port, without clock latency and without a hold check.
+reset. The constraints bound each reset to 888 ps, grade 2's core period,
+from its port, without clock latency and without a hold check.
 
 .. list-table::
    :header-rows: 1
@@ -652,8 +652,8 @@ loaded with 5 fF. All figures are in ps.
      - out
    * - ``core_rst_n``, ``laneN_rst_n``, ``ring_rst_n``
      - own domain
-     - 0, and 941 at most to the synchronizer
-     - 0, and 941 at most to the synchronizer
+     - 0, and 888 at most to the synchronizer
+     - 0, and 888 at most to the synchronizer
      - in
 
 .. list-table::

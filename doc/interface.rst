@@ -372,7 +372,7 @@ Data ports keep their ``func`` budgets in ``shift``.
 
 ``scan_en`` is held by case analysis, at 0 in ``func`` and at 1 in ``shift``,
 and keeps an ordinary input delay without any exception. Each raw reset has
-an input delay of 0 ps against its own clock, a maximum delay of 941 ps from
+an input delay of 0 ps against its own clock, a maximum delay of 888 ps from
 the port without clock latency, and no hold check.
 
 
@@ -510,7 +510,8 @@ counts answer with the value sampled in the cycle of the access.
      - ``FRAMES_OUT``
      - RO
      - 0x0000
-     - [7:0] frames delivered since the baseline, modulo 256
+     - [7:0] frames delivered since the baseline, modulo 256. A frame counts
+       one core cycle before its last word is on ``llr_data``.
    * - 0x04
      - ``FRAMES_DROPPED``
      - RO
@@ -570,7 +571,8 @@ of a ring reset and on ``CLEAR_COUNTS``. A core reset clears ``FRAMES_OUT`` and
 ``FRAMES_DROPPED`` at their source and a lane reset clears that lane's discard
 count, so after either the register reads the baseline's negative, modulo 256,
 plus new counts. Software writes ``CLEAR_COUNTS`` after such a reset. A count
-read within a few ring cycles of the reset that cleared it can be any value.
+read within four ring cycles (40 ns) after the reset input falls can be any
+value.
 The crossing copy of the drop count steps by one count a core cycle towards
 the total, so several frames dropped in one core cycle reach
 ``FRAMES_DROPPED`` over as many cycles.
@@ -675,8 +677,9 @@ Where requests meet
    * - ``COMMIT`` write while a commit is pending
      - The two merge into one commit.
    * - ``COMMIT`` write in the cycle the hardware takes a pending commit
-     - The write wins. Commit pending stays set, and a second commit follows
-       once the first commit's transfers are over.
+     - The write wins and commit pending stays set. No transfer has started
+       yet, so the second commit is taken in the next ring cycle, and one
+       round of transfers sends its set to every lane.
    * - Staged write between a ``COMMIT`` write and the moment it is taken
      - The order is free. The committed set is always the whole staged set of
        one cycle, and software writes ``COMMIT`` after its last staged write.
@@ -798,9 +801,9 @@ new value at *T*. For lane *N*:
 
 - a frame whose frame start is taken at the lane port at a ``lane_clkN`` edge
   after *T* follows the new value of bit *N*;
-- a frame whose frame start was taken at the lane port more than 40 ns before
-  *T*, with no valid gap before block index 10 of that frame, follows the old
-  value;
+- a frame whose frame start was taken at the lane port more than 40 ns, plus
+  the length of its valid gaps before block index 10, before *T* follows the
+  old value;
 - a frame in between is erased whole or not at all.
 
 The 40 ns cover the lane's pipeline to the FIFO (about 19 ns at 144 valid

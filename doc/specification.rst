@@ -920,7 +920,7 @@ the top's side of each path as the partition sees it.
 Constraints
 -----------
 
-Every crossing is bounded by a maximum delay of one core period (941 ps)
+Every crossing is bounded by a maximum delay of 888 ps, grade 2's core period,
 without clock latency and has no hold check. No clock groups are used. The
 bound is written once for each source clock towards all the other clocks.
 The four lane clocks have no paths between each other, so no bound is written
