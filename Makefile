@@ -436,7 +436,25 @@ test-engine:
 	$(SIMULATE) rtl/sdd_pkg.sv rtl/sdd_clock_gate.sv rtl/sdd_engine.sv tb/unit/sdd_engine_tb.sv \
 	  $(addprefix -v ,$(CELL_MODELS)) --top sdd_engine_tb --seed 3 +seed=3 +gap_percent=30
 
-.PHONY: test-engine
+# The top's bench on its RTL with the internal invariants bound in, every
+# run, with the first clock's period last as sign-off gives it
+bench_runs = $(shell python3 -c 'import json; design = json.load(open("designs/sdd_top.json")); \
+  print(" ".join("\"%s +period_ns=%s\"" % (run, design["clocks"][0]["period_ns"]) for run in design["bench"]["plusargs"]))')
+
+check-invariants:
+	mkdir -p $(BUILD)/invariants
+	$(COMPILE_BENCH) --timescale 1ns/1fs -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BUILD)/invariants/obj --top-module sdd_tb \
+	  -o bench -Itb -Irtl sim/clock_gate_cell.sv $(call rtl_files,sdd_top) \
+	  sim/fakeregfile_128x64.sv tb/sdd_tb.sv tb/checks/sdd_invariants.sv > $(BUILD)/invariants/build.log 2>&1 || \
+	  { tail -20 $(BUILD)/invariants/build.log; exit 1; }
+	status=0; for run in $(bench_runs); do \
+	  $(BUILD)/invariants/obj/bench $$run $(RUN_BENCH_ARGS) > $(BUILD)/invariants/run.log 2>&1; result=$$?; \
+	  grep -h "Assertion failed\|BENCH" $(BUILD)/invariants/run.log | sed "s|^|$$run: |"; \
+	  if [ $$result -ne 0 ] || ! grep -q "^BENCH PASS" $(BUILD)/invariants/run.log || \
+	    grep -q "BENCH FAIL\|%Error" $(BUILD)/invariants/run.log; then status=1; fi; \
+	done; exit $$status
+
+.PHONY: test-engine check-invariants
 
 # Sign-off of a level's layout at speed grade 2, under the grade's own
 # configuration and into a folder of its own

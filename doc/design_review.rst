@@ -536,6 +536,61 @@ worked five cases through the fix before release 2.0 was built.
        unsigned.
      - ``signoff/pending`` and the README after the release run (run 21)
 
+Faults of release 2.0
+=====================
+
+Three faults of release 2.0 broke promises of *Balakar-SDD interface* at the
+ports. Release 2.1 mends each in the RTL, the reference model and the
+specification. Each directed run named here fails on release 2.0's RTL and
+passes on release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - The window was timed from the pop of each lane's first word, which
+       the partition emits at block index 10, so every valid gap before that
+       index moved it. Lane 2 starting 32 lane cycles late with a gap of 20
+       before index 1 to 10 missed the window and was held out, and lane 1
+       starting 60 cycles early with two gaps of 25 joined.
+     - The lane interface counts its frame starts in a Gray count that the
+       sequencer reads through a synchronizer. Each step joins or opens a
+       slot and reserves it, and the first word binds to the reservation
+       by the count that it carries through the FIFO.
+     - ``sdd_frame_rules_tb`` ``+test=gap_window`` and
+       ``+test=gap_window_far``, the model's
+       ``test_gaps_before_first_word_still_join`` and
+       ``test_early_start_never_joins``
+   * - F2
+     - serious
+     - Lanes 0 and 1 start 30 lane cycles before lanes 2 and 3, and lane 0 is
+       reset in between. Its loss dropped the slot that lanes 0 and 1 had
+       joined, lanes 2 and 3 opened a new one, and its expiry held lane 1
+       out. A gap hold-out of lane 0 at the same point held out lanes 0
+       and 1.
+     - A slot dropped for a lost lane takes the alignment of every lane that
+       had joined it. A slot also forgets that its opener was aligned once
+       the opener loses alignment, so a short frame found after its lane
+       opened a slot holds nobody out.
+     - ``+test=reset_holdout`` and ``+test=gap_holdout``, the model's
+       ``test_lane_reset_takes_peer_alignment``,
+       ``test_gap_hold_out_takes_peer_alignment`` and
+       ``test_short_frame_clears_opener``
+   * - F3
+     - moderate
+     - A ``STATUS`` read in the ring cycle that took a commit answered
+       0x2000, with commit pending already clear and ``TRANSFER`` not yet
+       set, so firmware polling for the end of a commit stopped at once.
+     - The take shows in ``TRANSFER``, and the read answers 0x20F0.
+     - ``+test=status_commit``
+
 Known limit
 ===========
 

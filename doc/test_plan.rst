@@ -206,8 +206,8 @@ What is not covered
 ===================
 
 The bench cannot see a fault that leaves the ports unchanged in these runs. One
-such is a FIFO write side that ignores the core reset, which the FIFO's own
-pointer assertion reports instead. Another is a write command of the sequencer
+such is a FIFO write side that ignores the core reset, which the bound FIFO
+invariant reports instead (see Invariants below). Another is a write command of the sequencer
 that is not cleared at the first edge of a core reset, because the write
 crossbar, in reset from the same edge, drops it before it reaches a bank. The
 statement of the interface that no bank is written after the first edge of a
@@ -339,3 +339,82 @@ symbols, whose one word takes the third slot, and its next frame start drops
 that slot and opens the fourth, which lane 3 joins 47 lane cycles later. The
 run compares the three frames bit-exactly with the nominal vectors and expects
 ``FRAMES_OUT`` 3, ``FRAMES_DROPPED`` 1 and no lane held out.
+
+A third testbench, ``tb/extra/sdd_frame_rules_tb.sv``, holds five runs on the
+join window and the hold-out rules, each from a full reset. Every delivered
+frame is compared whole with a nominal vector frame, each case uses other
+vector frames than the one before it, and ``STATUS`` is read throughout the
+traffic. All five runs fail on release 2.0's RTL and pass on release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Run
+     - Stimulus
+     - Expected
+   * - ``+test=gap_window``
+     - frames every 264 lane cycles. In frame 2 lane 2 starts 32 lane cycles
+       late with a gap of 20 before block index *i* (each *i* from 1 to 10),
+       then on time with gaps of 30 before index 1 and 6, 2 and 9, 3 and 10,
+       4 and 8
+     - frames 0 to 4 out, ``FRAMES_DROPPED`` 0, no lane ever held out
+   * - ``+test=gap_window_far``
+     - lane 1 starts frame 2 60 lane cycles early, with gaps of 25 before
+       index 1 and 6, 2 and 8, 4 and 10
+     - frame 2 never leaves and is counted. Lane 1 opened its slot while
+       aligned, so lanes 0, 2 and 3 are held out (``HELD_OUT`` 0xD)
+   * - ``+test=reset_holdout``
+     - frames every 576 lane cycles, lanes 2 and 3 30 lane cycles after lanes
+       0 and 1. Lane 0 is reset for 60 ns, 27, 30, 33, 36 or 39 lane cycles
+       after its start of frame 2
+     - no lane ever held out, frames 0, 1, 3, 4 and 5 out, frame 2 counted
+       once or twice
+   * - ``+test=gap_holdout``
+     - lanes 2 and 3 47 lane cycles late. Lane 0 pauses 49 lane cycles before
+       its symbol 11 of frame 2
+     - ``HELD_OUT`` 0x1, lanes 1 to 3 never held out
+   * - ``+test=status_commit``
+     - with the ring idle, a ``COMMIT`` write and 40 ``STATUS`` reads back to
+       back, twice
+     - the read after the write shows ``TRANSFER`` 0xF, bits 8 to 4 never
+       clear before the transfers end, then 0x2000
+
+Invariants
+==========
+
+``tb/checks/sdd_invariants.sv`` binds checkers into the FIFOs, the sequencer
+and the write crossbars for RTL simulation only, outside the synthesized
+sources, because gate-level runs start from random register values, where no
+register tells the time before the first reset apart. Each checker is armed
+once its reset has been seen low. ``make check-invariants`` compiles the main
+bench with them and runs all twelve of its runs, and CI runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Unit
+     - Invariant
+     - Planted fault (sign-off ``[[fault]]``)
+   * - ``sdd_async_fifo``
+     - neither side sees more than 8 words, and the write pointer, as the
+       read side sees it, is zero at some cycle of every read-side reset,
+       so a reset of either side empties the FIFO
+     - ``fifo_write_core_reset``: the write sides ignore the core reset.
+       Caught in ``+test=resets`` with ``+reset=core``, ``rejoin`` and
+       ``holdout`` and in ``+test=erase``
+   * - ``sdd_frame_seq``
+     - a lane's writer and reservation point at exactly the open slots that
+       it joined and has not finished, one each at most, and the slot being
+       read is READING
+     - ``sequencer_writer_kept``: a writer is kept when its slot is dropped.
+       Caught in six runs
+   * - ``sdd_write_xbar``
+     - no bank is written and read at one address in one cycle
+     - ``xbar_read_slot``: reads address the slot being written. Caught in
+       every run
+
+Each planted fault is a patch in ``tests/faults``, and the sign-off check
+``faults`` applies it to a copy of the project and expects
+``make check-invariants`` to fail with the checker's message.

@@ -45,8 +45,9 @@ step model-map python3 model/check_map.py --self-test
 step speed-grades python3 scripts/speed_grades.py --check
 step speed-grades-faults python3 scripts/speed_grades.py --self-test
 
-# Engine unit testbench
+# Engine unit testbench, and the top's bench with the invariants bound in
 step engine make test-engine
+step invariants make THREADS="$THREADS" check-invariants
 
 # Testbench, coverage and mutants on the RTL, which is one for both speed
 # grades, under the mission's configuration; the lock and the design's

@@ -126,3 +126,29 @@ top = "sdd_survivor_tb"
 files = ["tb/extra/sdd_survivor_tb.sv"]
 timescale = "1ns/1fs"
 plusargs = ["+test=slots"]
+
+# Directed bench of the join window under valid gaps before block index 10,
+# the hold-out of lanes whose frame a lane reset or gap drops, and STATUS in
+# the ring cycle that takes a commit
+[[extra_bench]]
+top = "sdd_frame_rules_tb"
+files = ["tb/extra/sdd_frame_rules_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=gap_window", "+test=gap_window_far", "+test=reset_holdout", "+test=gap_holdout", "+test=status_commit"]
+
+# Faults that leave the ports unchanged, seen by the invariants bound into
+# the RTL bench (tb/checks/sdd_invariants.sv, make check-invariants)
+[[fault]]
+patch = "tests/faults/fifo_write_core_reset.patch"
+command = "make check-invariants"
+says = "FIFO read side left reset without the write side's pointer at zero"
+
+[[fault]]
+patch = "tests/faults/sequencer_writer_kept.patch"
+command = "make check-invariants"
+says = "reserves"
+
+[[fault]]
+patch = "tests/faults/xbar_read_slot.patch"
+command = "make check-invariants"
+says = "is written and read at address"
