@@ -78,8 +78,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Crossings between the lane, core and ring domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_erase.erase", "u_fifo*.u_rd_pointer.gray", "u_fifo*.u_wr_pointer.gray", "u_lane*.discard_gray", "u_lane_if*.cfg_acknowledge", "u_lane_if*.held_out", "u_lane_if*.reload_request", "u_ring.cfg_request", "u_seq.holdout_request", "u_seq.u_dropped_counter.gray", "u_seq.u_out_counter.gray"]
-reason = "FIFO pointers and status counters are Gray-coded registers that change one bit at a time; the handshake and hold-out levels stay put until the other side answers; each lane's erase level crosses alone and is read only at a frame-start word"
+from = ["u_ring.u_erase.erase", "u_fifo*.u_rd_pointer.gray", "u_fifo*.u_wr_pointer.gray", "u_lane*.discard_gray", "u_lane_if*.cfg_acknowledge", "u_lane_if*.held_out", "u_lane_if*.reload_request", "u_lane_if*.u_start_counter.gray", "u_ring.cfg_request", "u_seq.holdout_request", "u_seq.u_dropped_counter.gray", "u_seq.u_out_counter.gray"]
+reason = "FIFO pointers, frame-start counts and status counters are Gray-coded registers that change one bit at a time; the handshake and hold-out levels stay put until the other side answers; each lane's erase level crosses alone and is read only at a frame-start word"
 
 [[crossing]]
 scheme = "reset"
@@ -131,3 +131,29 @@ top = "sdd_survivor_tb"
 files = ["tb/extra/sdd_survivor_tb.sv"]
 timescale = "1ns/1fs"
 plusargs = ["+test=slots"]
+
+# Directed bench of the join window under valid gaps before block index 10,
+# the hold-out of lanes whose frame a lane reset or gap drops, and STATUS in
+# the ring cycle that takes a commit
+[[extra_bench]]
+top = "sdd_frame_rules_tb"
+files = ["tb/extra/sdd_frame_rules_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=gap_window", "+test=gap_window_far", "+test=reset_holdout", "+test=gap_holdout", "+test=status_commit"]
+
+# Faults that leave the ports unchanged, seen by the invariants bound into
+# the RTL bench (tb/checks/sdd_invariants.sv, make check-invariants)
+[[fault]]
+patch = "tests/faults/fifo_write_core_reset.patch"
+command = "make check-invariants"
+says = "FIFO read side left reset without the write side's pointer at zero"
+
+[[fault]]
+patch = "tests/faults/sequencer_writer_kept.patch"
+command = "make check-invariants"
+says = "reserves"
+
+[[fault]]
+patch = "tests/faults/xbar_read_slot.patch"
+command = "make check-invariants"
+says = "is written and read at address"
