@@ -189,7 +189,7 @@ Ring address error and revision
 
 ``ADDRESS_ERROR`` (added by ECO 2 in release 1.4) and ``REVISION`` are
 checked in every ``STATUS`` response of every run: ``REVISION`` must read 2,
-the die of release 2.0, and the flag must match the bench's own copy, which
+the die of releases 2.0 and 2.1, and the flag must match the bench's own copy, which
 follows the requests that the node executes. ``+test=config`` sets the flag
 by reads and by writes to 0x0A to 0x0F, 0x20, 0x21, 0x40, 0x80, 0xC4 and 0xFF
 one by one, each cleared by ``CONTROL`` [2] before the next; shows that no
@@ -220,6 +220,37 @@ window at most two are in use when a frame opens a slot. Runs are kept short
 (about 10 s of Verilator time in all), so a random run covers 22 frames and
 seeds are fixed. Scan, clock gating in ``shift`` and the netlist's behaviour
 are covered by the sign-off checks and their own scripts.
+
+Five mutants of sign-off's draw survive every bench, and none changes a
+port in any run. Each was planted by hand and its port traces, bank write
+enables and lane words compared with the clean RTL's over all runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Why no port shows it
+   * - 26
+     - The sequencer's write command is not cleared at the first edge of a
+       core reset, as described above.
+   * - 27
+     - A gap bit of an engine is forced inside ``(gap >> 3) > 7``, which
+       depends only on the gap's two top bits.
+   * - 94
+     - Bit 6 of a lane interface's symbol count is forced only while the lane
+       is not counting, when the count is 0 or at least 144, and both of its
+       reads (``< 144`` and ``== 10``) answer the same. A proof of the lane
+       interface against the mutant from a zero start shows every output
+       equal.
+   * - 96
+     - ``llr_valid`` of lane 3's engine 7 is held at 0. Only engine 0's flags
+       are read, and this one feeds only the engine's own clock gate, whose
+       lost edge changes its LLRs in a cycle that the FIFO does not store.
+   * - 106
+     - ``bm_emit`` of lane 3's engine 6 is stuck at 1, which keeps the
+       engine's clock gate open. Every register behind it is reloaded while
+       the gate is open anyway, or read only with the lane's ``llr_valid``.
 
 
 Lane erasure (added by ECO 1)
@@ -340,11 +371,13 @@ that slot and opens the fourth, which lane 3 joins 47 lane cycles later. The
 run compares the three frames bit-exactly with the nominal vectors and expects
 ``FRAMES_OUT`` 3, ``FRAMES_DROPPED`` 1 and no lane held out.
 
-A third testbench, ``tb/extra/sdd_frame_rules_tb.sv``, holds five runs on the
-join window and the hold-out rules, each from a full reset. Every delivered
+A third testbench, ``tb/extra/sdd_frame_rules_tb.sv``, holds six runs on the
+join window, the slots and the hold-out rules, each case from a full reset. Every delivered
 frame is compared whole with a nominal vector frame, each case uses other
 vector frames than the one before it, and ``STATUS`` is read throughout the
-traffic. All five runs fail on release 2.0's RTL and pass on release 2.1's.
+traffic. The five runs of the three faults of release 2.0 (*Balakar-SDD
+design review*, F1 to F3) fail on release 2.0's RTL and pass on release
+2.1's, and ``oldest_slot`` answers a surviving mutant.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +390,8 @@ traffic. All five runs fail on release 2.0's RTL and pass on release 2.1's.
      - frames every 264 lane cycles. In frame 2 lane 2 starts 32 lane cycles
        late with a gap of 20 before block index *i* (each *i* from 1 to 10),
        then on time with gaps of 30 before index 1 and 6, 2 and 9, 3 and 10,
-       4 and 8
+       4 and 8. Lanes 0, 1 and 3 get one late case and one case of two gaps
+       each
      - frames 0 to 4 out, ``FRAMES_DROPPED`` 0, no lane ever held out
    * - ``+test=gap_window_far``
      - lane 1 starts frame 2 60 lane cycles early, with gaps of 25 before
@@ -379,6 +413,13 @@ traffic. All five runs fail on release 2.0's RTL and pass on release 2.1's.
        back, twice
      - the read after the write shows ``TRANSFER`` 0xF, bits 8 to 4 never
        clear before the transfers end, then 0x2000
+   * - ``+test=oldest_slot``
+     - one lane cuts frame 1 short after 28 symbols and starts frame 2 at
+       once, and the others start frame 2 eight lane cycles later, so two
+       slots are open and young together. Lane 0 in one case and lane 3 in
+       the other, so that the older slot has the lower index once and the
+       higher once
+     - frames 0, 3 and 4 out, ``FRAMES_DROPPED`` 2, no lane held out
 
 Invariants
 ==========

@@ -1,4 +1,5 @@
-// Directed checks of sdd_top: joining under valid gaps, hold-out after a lost lane, STATUS at a commit
+// Directed checks of sdd_top: joining under valid gaps or beside a short frame, hold-out after a lost lane,
+// STATUS at a commit
 module sdd_frame_rules_tb;
 
   localparam int SET_FRAMES = 12;
@@ -129,10 +130,12 @@ module sdd_frame_rules_tb;
     return (vector_base + frame) % SET_FRAMES;
   endfunction
 
-  // Lane plans: one frame each, with up to two valid gaps before given block indices
+  // Lane plans: one frame each, with up to two valid gaps before given block indices, cut short
+  // after a given number of valid symbols if asked
   int plans [4] = '{default: 0};
   int plan_start [4][MAX_PLANS];
   int plan_frame [4][MAX_PLANS];
+  int plan_length [4][MAX_PLANS];
   int plan_gap_at [4][MAX_PLANS][2];
   int plan_gap_length [4][MAX_PLANS][2];
   int lane_cycle [4] = '{default: -1};
@@ -141,11 +144,13 @@ module sdd_frame_rules_tb;
 
   function automatic void plan(input int lane, input int start, input int frame,
                                input int gap_at = NO_GAP, input int gap_length = 0,
-                               input int second_gap_at = NO_GAP, input int second_gap_length = 0);
+                               input int second_gap_at = NO_GAP, input int second_gap_length = 0,
+                               input int length = BLOCK_SYMBOLS);
     int k;
     k = plans[lane];
     plan_start[lane][k] = start;
     plan_frame[lane][k] = vector_of(frame);
+    plan_length[lane][k] = length;
     plan_gap_at[lane][k][0] = gap_at;
     plan_gap_length[lane][k][0] = gap_length;
     plan_gap_at[lane][k][1] = second_gap_at;
@@ -187,7 +192,7 @@ module sdd_frame_rules_tb;
               lane_frame_start[l] = index == 0;
               lane_symbols[l] = lane_word(plan_frame[l][k], l, index);
               index++;
-              if (index == BLOCK_SYMBOLS) begin
+              if (index == plan_length[l][k]) begin
                 k++;
                 index = 0;
                 gap_taken = '0;
@@ -478,17 +483,23 @@ module sdd_frame_rules_tb;
     checkpoint_cycle = LEAD_CYCLES + 3 * GAP_PERIOD - 20;
   endtask
 
-  // Lane 2's frame start reaches its port at most 32 lane cycles after the others, so frame 2 must join
-  // and leave, whatever the valid gaps before its block index 10.
-  task automatic gap_window_case(input string name, input int skew, input int gap_at, input int gap_length,
+  // The gapped lane's frame start reaches its port at most 32 lane cycles after the others, so frame 2
+  // must join and leave, whatever the valid gaps before its block index 10.
+  task automatic gap_window_case(input int lane, input int skew, input int gap_at, input int gap_length,
                                  input int second_gap_at, input int second_gap_length);
+    string name;
     int errors_before;
     int frames_out;
     int frames_dropped;
+    if (second_gap_at == NO_GAP)
+      name = $sformatf("gap_window lane %0d +%0d, gap of %0d before index %0d", lane, skew, gap_length, gap_at);
+    else
+      name = $sformatf("gap_window lane %0d +%0d, gaps of %0d before indices %0d and %0d",
+                       lane, skew, gap_length, gap_at, second_gap_at);
     errors_before = errors;
     vector_base = (cases_run * 6) % SET_FRAMES;
     restart();
-    gap_traffic(2, skew, gap_at, gap_length, second_gap_at, second_gap_length);
+    gap_traffic(lane, skew, gap_at, gap_length, second_gap_at, second_gap_length);
     held_never = 4'hf;
     run_traffic(300.0);
     if (checkpoint_dropped != 0) fail($sformatf("FRAMES_DROPPED %0d after frame 2, expected 0", checkpoint_dropped));
@@ -502,12 +513,21 @@ module sdd_frame_rules_tb;
 
   task automatic test_gap_window();
     int pairs [4][2] = '{'{1, 6}, '{2, 9}, '{3, 10}, '{4, 8}};
+    int others [3] = '{0, 1, 3};
+    int late_gaps [3] = '{5, 10, 7};
+    int other_pairs [3][2] = '{'{2, 9}, '{1, 6}, '{3, 10}};
     for (int i = 1; i <= 10; i++) begin
-      gap_window_case($sformatf("gap_window lane 2 +32, gap of 20 before index %0d", i), 32, i, 20, NO_GAP, 0);
+      gap_window_case(2, 32, i, 20, NO_GAP, 0);
     end
     foreach (pairs[p]) begin
-      gap_window_case($sformatf("gap_window lane 2 +0, gaps of 30 before indices %0d and %0d", pairs[p][0], pairs[p][1]),
-                      0, pairs[p][0], 30, pairs[p][1], 30);
+      gap_window_case(2, 0, pairs[p][0], 30, pairs[p][1], 30);
+    end
+
+    // The other lanes, each once late with one gap and once on time with two. Every lane interface
+    // notes its frame-start count at block index 10 on its own, behind its own gap counter.
+    foreach (others[i]) begin
+      gap_window_case(others[i], 32, late_gaps[i], 20, NO_GAP, 0);
+      gap_window_case(others[i], 0, other_pairs[i][0], 30, other_pairs[i][1], 30);
     end
   endtask
 
@@ -615,6 +635,55 @@ module sdd_frame_rules_tb;
     report_case("gap_holdout lane 0 gap of 49 before index 11", errors_before, traffic_summary(frames_out, frames_dropped));
   endtask
 
+  // One lane cuts frame 1 short and starts frame 2 at once, while the other lanes skip frame 1 and start
+  // frame 2 a few lane cycles after it. The short lane's two frame starts leave two young slots, and the
+  // others must join the older one, so frame 2 is lost with the short frame and the short lane's own
+  // frame 2 is dropped alone at its window's end. No lane is held out, because the opener of the second
+  // slot loses its alignment with the short frame.
+  task automatic oldest_slot_case(input int lane, input int short_start, input int short_length, input int lag);
+    int restart_at;
+    int start;
+    int errors_before;
+    int frames_out;
+    int frames_dropped;
+    errors_before = errors;
+    vector_base = (cases_run * 6) % SET_FRAMES;
+    restart();
+    restart_at = LEAD_CYCLES + short_start + short_length;
+    start = restart_at + lag + BLOCK_SYMBOLS + 8;
+    for (int l = 0; l < 4; l++) begin
+      plan(l, LEAD_CYCLES, 0);
+      if (l == lane) plan(l, LEAD_CYCLES + short_start, 1, NO_GAP, 0, NO_GAP, 0, short_length);
+      plan(l, l == lane ? restart_at : restart_at + lag, 2);
+      plan(l, start, 3);
+      plan(l, start + BLOCK_SYMBOLS, 4);
+    end
+    held_never = 4'hf;
+    run_traffic(300.0);
+    expect_delivered(5'b11001);
+    read_counts(frames_out, frames_dropped);
+    if (frames_out != 3 || frames_dropped != 2)
+      fail($sformatf("FRAMES_OUT %0d, FRAMES_DROPPED %0d, expected 3 and 2", frames_out, frames_dropped));
+    if (last_status[3:0] != 0) fail($sformatf("STATUS %h at the end: HELD_OUT %h", last_status, last_status[3:0]));
+    report_case($sformatf("oldest_slot lane %0d short at %0d for %0d symbols, others %0d later",
+                          lane, short_start, short_length, lag), errors_before,
+                $sformatf("frames out%s, FRAMES_OUT %0d, FRAMES_DROPPED %0d, HELD_OUT %h",
+                          frame_list(delivered), frames_out, frames_dropped, last_status[3:0]));
+  endtask
+
+  // Frame 1 right behind frame 0 finds slot 0 still busy and takes slot 1, so the short lane's restart
+  // opens slot 2. Started 100 lane cycles later, frame 1 still takes slot 1, but frame 0 has left by the
+  // restart, which reopens slot 0 and puts the older slot above the newer one.
+  //
+  // The short frame has 28 symbols so that its first word, at block index 10, is bound before the restart
+  // reaches the sequencer. With fewer the restart drops its slot at once and leaves only one to join.
+  // The others follow 8 lane cycles behind the restart, after its slot has opened and well before its
+  // first word ends the short frame. Lags of 2 to 18 lane cycles give the same outcome in both cases.
+  task automatic test_oldest_slot();
+    oldest_slot_case(0, BLOCK_SYMBOLS, 28, 8);
+    oldest_slot_case(3, BLOCK_SYMBOLS + 100, 28, 8);
+  endtask
+
   // A COMMIT write with the ring idle, then STATUS read in every following ring cycle. The first
   // read falls in the cycle that takes the commit and must show the four transfers already queued.
   task automatic test_status_commit();
@@ -702,6 +771,7 @@ module sdd_frame_rules_tb;
       "reset_holdout": test_reset_holdout();
       "gap_holdout": test_gap_holdout();
       "status_commit": test_status_commit();
+      "oldest_slot": test_oldest_slot();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("test %s: %0d of %0d cases failed by %0.1f ns", test_name, cases_failed, cases_run, $realtime);
