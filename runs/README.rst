@@ -52,4 +52,10 @@ Run  Stage reached             WNS        TNS  Hold  Overflow  DRC      Area um2
 21   release PASS (grade 2)    +42.7      0    11.9  0         0 / 0    4,090.4
 21   release PASS (sdd_top)    +78.7      0    12.0  0         0 / 0    3,283.8
 21   release PASS (grade 2)    +26.7      0    12.0  0         0 / 0    3,283.8
+22   sign-off (sdd_top)        +78.9      0    10.0  0         0 / 0    3,382.2
+22   sign-off (grade 2)        +26.9      0    10.0  0         0 / 0    3,382.2
+22   release PASS (sdd_lane)   +100.7     0    11.9  0         0 / 0    4,090.4
+22   release PASS (grade 2)    +42.7      0    11.9  0         0 / 0    4,090.4
+22   release PASS (sdd_top)    +78.9      0    10.0  0         0 / 0    3,382.2
+22   release PASS (grade 2)    +26.9      0    10.0  0         0 / 0    3,382.2
 ===  ========================  =========  ===  ====  ========  =======  =========
