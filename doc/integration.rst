@@ -71,6 +71,12 @@ numbers them.
      - the release run of release 2.0: its layouts built again from commit
        fc2b345, sign-off with the release bars under both grades, and the
        target checks
+   * - 22
+     - *Release 2.1: the sequencer and ring repairs*
+     - the causes and fixes of release 2.0's three faults, the first layout
+       of the repaired top, and the release run of release 2.1: its layouts
+       built from commit 5c93f28, sign-off with the release bars under both
+       grades, and the target checks
 
 These notes describe release 1.4: release 1.3's top, whose sources hold
 lane erasure, with ECO 2 on its metal layers (see `The top after ECO 2
@@ -80,11 +86,15 @@ passed on both tops, so release 1.4 is signed off. Figures of release 1.3's
 layouts come from run 17, whose DEFs run 18 built again. The top keeps the
 ports, pins and outline of release 1.2 (run 14).
 
-Release 2.0, one die that serves both speed grades, is signed off since
-run 21, the release run of commit fc2b345, and is the release to integrate
-in a new chip. `Release 2.0 and the two speed grades`_ gives what changes
-for the chip and release 2.0's figures, and ``make views`` on commit fc2b345
-writes its views. The other sections hold for both releases where they
+Release 2.1, one die that serves both speed grades, is signed off since
+run 22, the release run of commit 5c93f28, and is the release to integrate
+in a new chip. It is release 2.0 with three faults of the frame sequencer
+and the ring status mended and the top laid out again. `Release 2.0 and the
+two speed grades`_ gives what release 2.0 changed for the chip, with
+release 2.0's figures (run 21), and `Release 2.1: the sequencer and ring
+repairs`_ what release 2.1 changes, with its figures. ``make views`` on
+commit 5c93f28 writes release 2.1's views, and on commit fc2b345 release
+2.0's. The other sections hold for both releases where they
 describe the boundary, supplies, ports and test, and give release 1.4's
 figures where they name runs 17 and 18; release 1.4's views are written on
 its commit 8e3d77a.
@@ -1357,6 +1367,131 @@ does not enter the top's views, as the top's lower checks on the lane
 clocks show.
 
 
+Release 2.1: the sequencer and ring repairs
+===========================================
+
+Release 2.1 is release 2.0 with three faults of the frame sequencer and the
+ring status mended in the RTL (*Balakar-SDD design review*, F1 to F3). The
+partition's RTL does not change, and its layout is release 2.0's, built
+again byte for byte (DEF 273888110d60). The top is laid out again from its
+new RTL with the same floorplan, boundary, supplies, clock plan and routed
+bank clock stage, and is signed off at both grades by its release run
+(run 22).
+
+What the chip sees
+------------------
+
+The ports, pins, outline, supplies, clocks, port budgets and constraints are
+release 2.0's, and `Boundary`_ holds. Three behaviours change at the ports.
+
+* The join window is timed from each lane's frame start at its port.
+  Valid gaps before block index 10 no longer move it, so frame starts up to
+  47 lane cycles apart always join and 51 or more never do, whatever the
+  gaps (*Balakar-SDD specification*, Joining window).
+* A lane reset or a gap hold-out of one lane between the frame starts of a
+  frame no longer holds out the lanes that had joined that frame. They
+  lose their alignment instead and find the others again once a frame
+  completes (*Balakar-SDD specification*, Alignment and hold-out).
+* A ``STATUS`` read in the ring cycle that takes a commit shows the
+  transfers that it queues, so firmware that writes ``COMMIT`` and polls
+  ``STATUS`` until bits 8 to 4 clear waits for the transfers to end.
+
+``STATUS`` [15:12] ``REVISION`` still reads 2, as on release 2.0's die,
+because the block's locked testbench checks that value. The chip's test
+program and firmware therefore cannot tell release 2.1's die from release
+2.0's by ``REVISION``, although the top's masks and five of its scan chains
+differ (see below). The chip must carry that difference itself, for
+example in its own revision register.
+
+Scan chains of release 2.1
+--------------------------
+
+Every chain keeps its port, clock and polarity. The partitions' chains are
+release 2.0's. The top's lane-domain chains take the frame-start counts,
+their tags and the FIFOs' wider rows, and the core chain the sequencer's
+synchronizers, reservations and opener records, so five of the top's
+chains are longer and the chip's scan patterns for them must be made
+again. Run 22's scan shift check saw the first bit of every chain after
+exactly its length, with the polarity given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length, release 2.0 / 2.1
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 15, in the partitions
+     - ``lane_clk0`` to ``lane_clk3``
+     - 869 or 870, unchanged
+     - as in release 2.0
+   * - 16 to 19, the top's part of lane 0 to 3's domain
+     - ``lane_clk0`` to ``lane_clk3``
+     - 792 / 814 each
+     - not inverted
+   * - 20, the core domain
+     - ``core_clk``
+     - 1,745 / 1,817
+     - inverted
+   * - 21, the ring domain
+     - ``ring_clk``
+     - 362 / 362
+     - not inverted
+
+Figures of release 2.1
+----------------------
+
+The figures come from run 22, one clean ``make signoff`` of commit 5c93f28
+with the release bars: the top's DEF with SHA-256 f7c12bedd008 on the
+partition's DEF 273888110d60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off (run 22)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Workload power (mW)
+     - Static drop
+   * - ``sdd_lane``
+     - PASS
+     - +100.7
+     - +11.9
+     - 15.88
+     - 0.242%
+   * - ``sdd_lane_grade2``
+     - PASS
+     - +42.7
+     - +11.9
+     - 16.76
+     - 0.255%
+   * - ``sdd_top``
+     - PASS
+     - +78.9
+     - +10.0
+     - 188.82 (goal 189.2)
+     - 1.244%
+   * - ``sdd_top_grade2``
+     - PASS
+     - +26.9
+     - +10.0
+     - 199.68 (goal 200.7)
+     - 1.317%
+
+Both levels together drop 1.463% on VDD at grade 1 and 1.548% at grade 2.
+Timed flat, the top has +68.8 ps of setup slack at SS at grade 1 and
++16.8 ps at grade 2, from the sequencer's reservations to its opener
+records, and +10.3 ps of hold slack at FF. The core clock reaches its
+latest sink after 340.9 ps at SS with a skew of 19.7 ps, and the lane
+clocks after 410.6 to 430.2 ps with skews of 14.8 to 37.8 ps. The bank
+clocks lead the core clock's registers by 96.8 ps at SS as a group, and
+each pin by at least 32.7 ps at FF after derates (lane 0's banks; lanes
+1 to 3 at 42.2, 48.3 and 44.9 ps), and each macro stands within 5.7 ps of
+its input registers. The routed bank clock stage made no edit. The top
+holds 63 hold buffers (0.18% of its logic area) and no SLVT cell.
+
+
 What rests on the SRAM model
 ============================
 
@@ -1410,3 +1545,9 @@ open.
   aim and not a limit, set at grade 1's clocks. Run 20's top draws 77.0 mW
   of its own at grade 1's clocks and 81.1 mW at grade 2's (*Workload power
   of the top*).
+
+Release 2.1 keeps the power aim open: its top draws 77.3 mW of its own at
+grade 1's clocks and 81.5 mW at grade 2's (run 22). Lane 0's banks
+lead by 32.7 ps at FF, 2.7 ps over the bound, and the top's flat setup at
+grade 2 is +16.8 ps, on the sequencer's reservation paths (see `Figures of
+release 2.1`_). ``REVISION`` reads 2 as on release 2.0's die.
