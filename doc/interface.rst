@@ -505,8 +505,8 @@ counts answer with the value sampled in the cycle of the access.
        the transfers that it queues. [8] commit pending. [9] ``ADDRESS_ERROR``
        (added by ECO 2 in release 1.4), see below. [15:12] ``REVISION``, the
        die's revision: 0 up to release 1.3, 1 in release 1.4 (ECO 2, metal
-       layers only), 2 from release 2.0, whose die serves both speed grades, and
-       in release 2.1.
+       layers only), 2 in release 2.0, whose die serves both speed grades, and in
+       release 2.1, and 3 in release 2.2.
    * - 0x03
      - ``FRAMES_OUT``
      - RO
@@ -560,15 +560,17 @@ read answers with the flag after the access, so it reads 1 after any earlier
 unmapped access. The flag shows that a request reached this node with an
 address the node does not map. A request whose wrong hop count makes it land
 on a mapped address of this node is not detected. ``ID`` stays 0x5DD0 in every
-release. ``REVISION`` tells the dies apart up to release 2.0: release 2.0's
-die has scan chains and masks of its own, all different from release 1.4's,
-so the chip's test program reads ``REVISION`` to choose the patterns and the
-chain lengths. Release 2.1's die reads 2 as well, although its masks and
-five of its scan chains differ from release 2.0's, so the chip must tell
-those two apart by other means.
+release. ``REVISION`` tells the dies apart: release 2.0's die has scan chains
+and masks of its own, all different from release 1.4's, so the chip's test
+program reads ``REVISION`` to choose the patterns and the chain lengths.
+Release 2.2's die reads 3, since its masks and scan chains differ from the
+earlier dies'. Release 2.1's die reads 2 like release 2.0's, although its
+masks and five of its scan chains differ, so those two must be told apart by
+other means.
 
-A frame counts as dropped once for each slot dropped and once for each frame
-discarded for lack of a slot. The counts are kept in their own domains,
+A frame counts as dropped once for each slot dropped, once for each frame
+discarded for lack of a slot, and once for each short frame that its lanes'
+next frames replace in its slot. The counts are kept in their own domains,
 Gray-coded, and synchronized into the ring domain bit by bit. A count register
 reads the count less its baseline, modulo 256. Baselines are taken at the end
 of a ring reset and on ``CLEAR_COUNTS``. A core reset clears ``FRAMES_OUT`` and

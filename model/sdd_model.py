@@ -837,7 +837,8 @@ RING_ID = 0x5DD0
 RING_CONTROL = 0x01
 RING_STATUS = 0x02
 CLEAR_ERROR = 1 << 2
-REVISION = 2  # the die revision: 0 up to release 1.3, 1 in release 1.4 (ECO 2), 2 from release 2.0
+# The die revision: 0 up to release 1.3, 1 in release 1.4 (ECO 2), 2 in releases 2.0 and 2.1, 3 from release 2.2
+REVISION = 3
 
 
 def ring_word(request, write, hop, address, data=0):

@@ -522,9 +522,10 @@ class RingTest(unittest.TestCase):
         self.assertEqual(mapped, list(range(0x00, 0x0A)) + list(range(0x10, 0x20)))
 
     def test_status_fields(self):
-        self.assertEqual(model.REVISION, 2)
-        self.assertEqual(model.status_fields(False), 0x2000)
-        self.assertEqual(model.status_fields(True), 0x2200)
+        self.assertEqual(model.REVISION, 3)
+        self.assertEqual(model.status_fields(False), 0x3000)
+        self.assertEqual(model.status_fields(True), 0x3200)
+        self.assertEqual(model.status_fields(True, revision=2), 0x2200)
         self.assertEqual(model.status_fields(True, revision=1), 0x1200)
         self.assertEqual(model.status_fields(True, revision=0), 0x0200)
         self.assertEqual(model.RING_ID, 0x5DD0)
