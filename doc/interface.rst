@@ -389,8 +389,11 @@ A frame start may arrive before the 144th valid symbol of the previous frame,
 which then ends there. Its engines emit only the positions that they reached,
 position *k* with valid symbol 5 + *k* + W (W = 6), so the previous frame is
 whole if it had 138 valid symbols or more, and is otherwise short and dropped
-whole. Valid symbols after the 144th of a frame and before the next frame
-start are discarded and counted in ``DISCARDN``.
+whole. A short frame costs only itself. The lane's next frame takes its place,
+so when all four lanes send the same frames, the whole frame after any number
+of short ones leaves at every skew up to 32 lane cycles, and each short frame
+is counted once in ``FRAMES_DROPPED``. Valid symbols after the 144th of a frame
+and before the next frame start are discarded and counted in ``DISCARDN``.
 
 The four lanes' frame starts of one frame must reach their ports within 32 lane
 cycles of each other. They always join one frame up to 47 lane cycles apart,
@@ -658,10 +661,13 @@ Where requests meet
        lowest that was free at the start of the cycle, and every later lane
        of that cycle with no older slot to join joins it.
    * - Short frame of one lane and frame starts in one cycle
-     - A short frame that a frame-start word ends is dropped before the
-       frame starts of that cycle are taken, and one that ended before block
-       index 10 is dropped at its lane's next frame start, before those of the
-       later lanes. The frame starts after the drop no longer see its slot.
+     - The lane's frame start that ends the short frame gives up its place in
+       the short frame's slot and, while that slot is young, takes the same
+       slot again. The slot is not dropped, and the frame starts of the later
+       lanes of that cycle see it as before.
+   * - A frame's 138th valid symbol and the lane's next frame start
+     - The frame is whole, even when the next frame start comes in the lane
+       cycle right after that symbol.
    * - Frame start and a slot becoming free
      - A slot is free from the second cycle after its last read command, and a
        dropped slot from the cycle after its drop. A frame start taken in that

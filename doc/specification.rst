@@ -327,12 +327,12 @@ Top
      - 4
      - lane *l*
      - port registers, lane reset, configuration capture, frame acceptance,
-       gap check, the held-out flag and the frame-start count
+       gap check, the held-out flag and the three frame counts
    * - ``sdd_async_fifo``
      - 4
      - lane *l* / core
-     - 8 words of 64 LLR bits, a frame start and its tag, Gray pointers, a
-       clock gate for each word
+     - 8 words of 64 LLR bits and a frame-start flag, Gray pointers, a clock
+       gate for each word
    * - ``sdd_write_xbar``
      - 4
      - core
@@ -371,13 +371,15 @@ out. Once it may pass symbols again it waits for the next frame start. From an
 accepted frame start until the 144th valid symbol it counts idle cycles, and a
 gap longer than 48 lane cycles (``GAP_LIMIT``) holds the lane out.
 
-The lane interface also counts its accepted frame starts in a 2-bit Gray count,
-which the sequencer reads through a two-flop synchronizer, so the sequencer sees
-every frame start a fixed time after the port, whatever gaps follow it. The
-partition emits a frame's first word (position 0) only at the step of block
-index 10, so each valid gap before that index delays the word by its own
-length. To pair the two, the lane interface notes the count when it passes the
-symbol of block index 10, and the FIFO carries that tag with the first word.
+The lane interface also keeps three frame counts, which the sequencer reads
+through two-flop synchronizers. The 2-bit Gray start count steps at every
+accepted frame start, so the sequencer sees each frame start a fixed time after
+the port, whatever gaps follow it. The 1-bit first count steps at the symbol of
+block index 10, where the partition emits the frame's first word (position 0),
+and the 1-bit whole count steps at the symbol of block index 137, from which on
+the frame is whole. Both step at least one lane cycle before the lane's next
+frame start, so when that frame start reaches the sequencer it is known
+whether the frame that it ends sends words and whether it was whole.
 
 The lane interface keeps a pending and an active configuration. The active one
 has no reset. After a reset it is unknown (X in simulation) until the first
@@ -457,64 +459,89 @@ Frame sequencing
 ----------------
 
 ``sdd_frame_seq`` keeps four frame slots, each FREE, OPEN (lanes joining and
-writing), FULL (all four lanes have written 128 words) or READING. It sees
-each lane twice: its frame starts, as steps of the lane interface's
-synchronized count, and its words, as they are popped from the FIFO. A frame
-start chooses the frame's slot, and the frame's first word, which comes 10
-valid symbols and the partition's latency later, binds to it. The sequencer
-handles each core cycle in this order:
+writing), FULL (all four lanes have written 128 words) or READING. It sees each
+lane through its three frame counts and through its words, as they are popped
+from the FIFO. A frame start chooses the frame's slot, which is the lane's
+reservation until the first count steps. The slot is then pending until the
+frame's first word, which comes 10 valid symbols and the partition's latency
+after the frame start, and the word and the lane's next 127 words are written
+into it. The sequencer handles each core cycle in this order:
 
 1. lane losses (a lane's reset or hold-out as the core sees it) and window
    expiries
-2. popped frame-start words that end a short frame
-3. frame starts, in lane order 0 to 3
-4. popped words
+2. lost words: a popped frame-start word that finds its lane's writer short of
+   128 words, and a first-count step that finds the lane's pending slot still
+   waiting. Both mean that words were lost in the FIFO.
+3. first-count steps (the reservation becomes pending) and whole-count steps
+4. frame starts, in lane order 0 to 3
+5. popped words
 
 A frame start of lane *L* is handled as follows.
 
-1. If *L* still holds a reservation whose first word has not come, its
-   previous frame ended before block index 10 or lost that word. The reserved
-   slot is dropped and *L* loses its alignment. The drop is already seen by
-   the lanes after *L* in the same cycle.
-2. If a slot is OPEN, younger than ``JOIN_WINDOW`` (56 core cycles) and not
-   yet joined by *L*, then *L* joins the oldest such slot.
-3. Otherwise *L* opens a slot, the lowest one that was FREE at the start of
-   the cycle. At most one slot opens in a cycle, and a later lane in the same
+1. If the frame that it ends was short (no whole-count step since the previous
+   frame start) and holds a place in a slot, *L* gives that place up. *L*
+   leaves the slot's lanes, its reservation, pending slot or writer for that
+   frame is cleared, so the rest of the short frame's words are ignored, and
+   *L* loses its alignment. The slot itself is not dropped.
+2. If *L* gave up a place in step 1 and that slot is younger than
+   ``JOIN_WINDOW`` (56 core cycles), *L* takes the same slot again. Otherwise,
+   if a slot is OPEN, young and not joined by *L*, then *L* joins the oldest
+   such slot.
+3. Otherwise *L* opens a slot, the lowest one that was FREE at the start of the
+   cycle. At most one slot opens in a cycle, and a later lane in the same
    cycle with no older slot to join joins the one just opened. The slot notes
    which lane opened it and whether that lane was aligned.
 4. If no slot was free, the frame is discarded and counted as dropped.
 
-The slot joined or opened becomes the reservation of *L*, with the count as its
-tag. A popped frame-start word of *L* is handled as follows.
+The slot joined or opened becomes the reservation of *L*. A popped frame-start
+word of *L* is written at position 0 of the pending slot, which becomes the
+writer. With no pending slot the word and the rest of its frame are ignored,
+since that frame's slot was given up, dropped or never taken. Further words of
+*L* are written at its next position. A lane that rejoins the slot it gave up
+writes its next frame's 128 words over the short frame's words, so a short
+frame costs that frame only, and the next whole frame of every lane meets the
+others in the same slot.
 
-1. If *L* is still writing a slot in which it has not reached 128 words, its
-   previous frame was short. That slot is dropped and *L* loses its alignment,
-   before the frame starts of the cycle are taken.
-2. If *L* holds a reservation with the word's tag, and has no frame start in
-   the same cycle, the word is written at position 0 of the reserved slot and
-   the reservation is cleared. Otherwise the word and the rest of its frame
-   are ignored, since that frame's slot was already dropped or never taken.
+Each slot counts, for every lane, the places that the lane has given up in it
+and taken again (3 bits). The first lane to give up one more place than any
+lane before it moves the slot on to the next frame. The short frame that the
+slot held is then counted as dropped, and the slot's window starts again from
+that cycle, because the other lanes' next frame starts are timed from their own
+short frames. When all four lanes send the same frames, every short frame is
+therefore counted once, and the whole frame after it joins whatever the skew
+up to 32 lane cycles. A lane that gives up its place and cannot take it again
+(the slot is no longer young) leaves the slot to expire, and the expiry counts
+it. The counts stay exact while no lane gives up more than seven places in one
+slot.
 
-Further words of *L* are written at its next position in its slot. A slot whose
-four lanes have each written 128 words becomes FULL. FULL slots are read in the
-order they were opened, one word a cycle in the bus order above, and a slot is
-free again from the second cycle after its last read command. A slot opened in
-cycle *a* can be joined in cycles *a* to *a* + 55 and expires in cycle *a* +
-56. A slot dropped in a cycle is FREE from the next cycle. While the core sees
-a lane in reset or held out, that lane's words and frame starts are ignored
-and are not counted as dropped. A dropped slot clears every writer and every
-reservation that points at it.
+A slot whose four lanes have each written 128 words becomes FULL. FULL slots
+are read in the order they were opened, one word a cycle in the bus order
+above, and a slot is free again from the second cycle after its last read
+command. A slot opened in cycle *a* can be joined in cycles *a* to *a* + 55 and
+expires in cycle *a* + 56, and a slot moved on to the next frame counts from
+that cycle in the same way. A slot dropped in a cycle is FREE from the next
+cycle. While the core sees a lane in reset or held out, that lane's words and
+frame counts are ignored and are not counted as dropped. A dropped slot clears
+every writer, pending slot and reservation that points at it.
 
 A frame stands once it has its 128 words from every lane, and it is dropped
 whole and counted before its read begins in any of these cases:
 
-* its window expires before all four lanes have joined
-* one of its lanes is short (found at that lane's next frame start or next
-  frame-start word) or lost a FIFO word
+* its window expires before all four lanes have joined, or after a lane has
+  given up its place and could not take it again
+* one of its lanes lost a FIFO word
 * one of its lanes is reset or held out before finishing its part
 
 Slots a lane has already finished are kept, and a slot being read is never
 dropped, so the output never carries part of a frame.
+
+The first word of a frame reaches the sequencer about 8 lane cycles and the
+FIFO crossing (three to four core cycles) after the frame's first count, and
+the lane's next first count comes at least 11 lane cycles after it. The word
+therefore always arrives while its own frame's slot is the pending one, or
+after that slot was given up or dropped and before another frame of the lane
+is pending, so no tag is needed to pair them. A bound assertion in the
+testbench checks that a first-count step never meets a frame-start word.
 
 Four slots suffice with one to spare. A slot is opened, its last lane joins
 up to 55 cycles later, writes its first word about 20 core cycles after that
@@ -580,7 +607,7 @@ Alignment and hold-out
 
 A lane is aligned once it has completed a slot together with the other three.
 It loses alignment on its own reset, on a core reset, when a short frame of its
-own is dropped, and when it is held out. It also loses it when a slot that it
+own gives up its place or loses words in the FIFO, and when it is held out. It also loses it when a slot that it
 had joined is dropped because another of that slot's lanes was reset or held
 out, since the rest of that frame's lanes may then open a slot that it can no
 longer join. When an OPEN slot's window expires before all four lanes have
@@ -600,7 +627,11 @@ When a slot completes, its four lanes become aligned, except a lane that has
 lost its alignment since it joined the slot, which stays unaligned (each slot
 keeps a bit for each lane that is clear once the lane has lost alignment after
 joining). A lane reset after the lane had finished its part is the usual case.
-A loss in the cycle in which the slot completes also wins. After a reset of
+A lane that gave up a place in the slot and took it again has lost its
+alignment since it first joined, so a slot that carries a whole frame after
+short ones aligns none of their lanes, and the next frame that all four
+complete aligns them again. A loss in the cycle in which the slot completes
+also wins. After a reset of
 one lane or of the core, an unaligned lane whose start falls outside the
 window simply opens the next slot, and the lanes find each other again once a
 slot completes.

@@ -361,6 +361,11 @@ def in_intervals(time, intervals):
     return any(start <= time < end for start, end in intervals)
 
 
+def step_due(queue, time):
+    """The oldest count step of a synchronizer queue once it shows at time, or None."""
+    return queue.pop(0)[1] if queue and queue[0][0] <= time else None
+
+
 class LaneInput:
     """One lane's stimulus: a list of (valid, frame_start, frame) per lane cycle, and its raw resets."""
 
@@ -415,6 +420,8 @@ class LaneSide:
         self.fifo_dropping = True
         self.discarded = 0
         self.start_count = 0
+        self.first_count = 0
+        self.whole_count = 0
 
     def reset_partition(self):
         self.block = None
@@ -442,6 +449,8 @@ class LaneSide:
             self.frame_symbols = BLOCK_SYMBOLS
             self.discarded = 0
             self.start_count = 0
+            self.first_count = 0
+            self.whole_count = 0
             self.reset_partition()
         elif not self.cfg_valid:
             self.reload_wait -= 1
@@ -483,10 +492,19 @@ class LaneSide:
                 pass
             elif self.block < BLOCK_SYMBOLS:
                 position = self.block - LEAD_SYMBOLS - system.window
+
+                # The first and whole counts step at the symbols of the first and last words, which are
+                # block indices 10 and 137 at the package window.
+                if position == 0:
+                    self.first_count ^= 1
+                    system.first_counts[self.lane].append((time + 2 * system.core_period, self.first_count))
+                if position == POSITIONS - 1:
+                    self.whole_count ^= 1
+                    system.whole_counts[self.lane].append((time + 2 * system.core_period, self.whole_count))
+
                 if 0 <= position < POSITIONS:
-                    tag = self.start_count if position == 0 else None
                     self.pipeline.append((cycle + system.partition_latency, position == 0,
-                                          (self.block_frame, position), tag))
+                                          (self.block_frame, position)))
                 self.block += 1
             else:
                 self.discarded = (self.discarded + 1) % 256
@@ -499,7 +517,7 @@ class LaneSide:
             fifo.clear()
             self.fifo_dropping = True
             return
-        for _, start, payload, tag in emitted:
+        for _, start, payload in emitted:
             if self.fifo_dropping and not start:
                 continue
             if len(fifo) >= FIFO_DEPTH:
@@ -507,7 +525,7 @@ class LaneSide:
                 system.log(time, "lane %d FIFO full, word dropped" % self.lane)
                 continue
             self.fifo_dropping = False
-            fifo.append((time + 2 * system.core_period, start, payload, tag))
+            fifo.append((time + 2 * system.core_period, start, payload))
 
 
 class Slot:
@@ -519,6 +537,9 @@ class Slot:
         self.joined = set()
         self.done = set()
         self.join_epoch = {}
+        self.left = set()
+        self.rejoins = [0] * LANES
+        self.generation = 0
         self.age = 0
         self.words = [[None] * POSITIONS for _ in range(LANES)]
         self.free_at = None
@@ -539,6 +560,9 @@ class Sequencer:
         self.slots = [Slot() for _ in range(SLOTS)]
         self.writers = [None] * LANES
         self.reserved = [None] * LANES
+        self.pending = [None] * LANES
+        self.whole = [False] * LANES
+        self.current = [False] * LANES
         self.aligned = [False] * LANES
         self.epoch = [0] * LANES
         self.holdout_req = [False] * LANES
@@ -562,15 +586,19 @@ class Sequencer:
         for lane in range(LANES):
             if self.writers[lane] is not None and self.writers[lane][0] == number:
                 self.writers[lane] = None
-            if self.reserved[lane] is not None and self.reserved[lane][0] == number:
+            if self.reserved[lane] == number:
                 self.reserved[lane] = None
+            if self.pending[lane] == number:
+                self.pending[lane] = None
         slot.state = FREE
         self.dropped_now.add(number)
         self.frames_dropped = (self.frames_dropped + 1) % 256
         self.system.log(time, "slot %d dropped (%s)" % (number, why))
 
     def held_slots(self, lane):
-        return [entry[0] for entry in (self.writers[lane], self.reserved[lane]) if entry is not None]
+        writer = self.writers[lane]
+        held = [writer[0] if writer is not None else None, self.reserved[lane], self.pending[lane]]
+        return [number for number in held if number is not None]
 
     def lose_lane(self, lane, held, time, why):
         for number in held:
@@ -587,19 +615,66 @@ class Sequencer:
             self.system.log(time, "lane %d unaligned (%s)" % (lane, why))
         self.unalign(lane, time)
 
-    def frame_start(self, lane, count, time):
-        reserved = self.reserved[lane]
-        if reserved is not None:
-            self.drop(reserved[0], time, "lane %d frame ended before its first word" % lane)
-            self.unalign(lane, time)
+    def lose_words(self, lane, number, time):
+        self.drop(number, time, "lane %d lost words" % lane)
+        if self.aligned[lane]:
+            self.system.log(time, "lane %d unaligned (lost words)" % lane)
+        self.unalign(lane, time)
 
+    def give_up(self, lane, time):
+        """Take a short frame's place away from its slot, which stays open for the lane's next frame."""
+        number = None
+        if self.reserved[lane] is not None:
+            number = self.reserved[lane]
+            self.reserved[lane] = None
+        elif self.pending[lane] is not None:
+            number = self.pending[lane]
+            self.pending[lane] = None
+        elif self.writers[lane] is not None and self.current[lane]:
+            number = self.writers[lane][0]
+            self.writers[lane] = None
+        if number is None:
+            return None
+        slot = self.slots[number]
+        slot.joined.discard(lane)
+        slot.left.add(lane)
+        self.system.log(time, "lane %d gives up slot %d (short frame)" % (lane, number))
+        self.unalign(lane, time)
+        return number
+
+    def rejoin(self, lane, number, time):
+        slot = self.slots[number]
+        slot.left.discard(lane)
+        slot.rejoins[lane] = (slot.rejoins[lane] + 1) % 8
+
+        # The first lane to move on to its next frame drops the short one and restarts the window. The
+        # counts wrap at 3 bits and compare unsigned, as in the sequencer.
+        if slot.rejoins[lane] > slot.generation:
+            slot.generation = slot.rejoins[lane]
+            slot.age = 0
+            self.frames_dropped = (self.frames_dropped + 1) % 256
+            self.system.log(time, "slot %d generation %d, short frame dropped" % (number, slot.generation))
+
+    def frame_start(self, lane, time):
+        left = self.give_up(lane, time) if not self.whole[lane] else None
+        self.whole[lane] = False
+        self.current[lane] = False
+
+        # A lane takes the slot that it has just given up again while that slot is young
         joinable = [number for number, slot in enumerate(self.slots)
                     if slot.state == OPEN and slot.age < self.system.join_window and lane not in slot.joined]
+        if left is not None and left in joinable:
+            joinable = [left]
         free = [number for number, slot in enumerate(self.slots)
                 if slot.state == FREE and number not in self.dropped_now]
         if joinable:
             number = min(joinable, key=lambda index: self.slots[index].order)
-            self.system.log(time, "lane %d joins slot %d at age %d" % (lane, number, self.slots[number].age))
+            slot = self.slots[number]
+            if lane in slot.left:
+                self.system.log(time, "lane %d rejoins slot %d at age %d" % (lane, number, slot.age))
+                self.rejoin(lane, number, time)
+            else:
+                self.system.log(time, "lane %d joins slot %d at age %d" % (lane, number, slot.age))
         elif free:
             number = free[0]
             slot = self.slots[number]
@@ -616,21 +691,16 @@ class Sequencer:
             return
         self.slots[number].joined.add(lane)
         self.joined_now.append((number, lane))
-        self.reserved[lane] = (number, count)
+        self.reserved[lane] = number
 
-    def end_short_frame(self, lane, time):
-        writer = self.writers[lane]
-        if writer is not None:
-            self.drop(writer[0], time, "short frame on lane %d" % lane)
-            self.unalign(lane, time)
-
-    def first_word(self, lane, payload, tag, starting, time):
-        reserved = self.reserved[lane]
-        if reserved is None or reserved[1] != tag or starting:
+    def first_word(self, lane, payload, time):
+        number = self.pending[lane]
+        if number is None:
             self.system.log(time, "lane %d first word ignored" % lane)
             return
-        self.reserved[lane] = None
-        self.writers[lane] = (reserved[0], 0)
+        self.pending[lane] = None
+        self.writers[lane] = (number, 0)
+        self.current[lane] = True
         self.write(lane, payload, time)
 
     def write(self, lane, payload, time):
@@ -658,7 +728,10 @@ class Sequencer:
             if slot.state != OPEN:
                 continue
             slot.age = min(slot.age + 1, 255)
-            if slot.age != self.system.join_window or len(slot.joined) == LANES:
+
+            # A lane that gives up its place after the window has run out leaves the slot short of a lane,
+            # so the check holds at every age past the window and not only at its end.
+            if slot.age < self.system.join_window or len(slot.joined) == LANES:
                 continue
             missing = [lane for lane in range(LANES) if lane not in slot.joined]
             self.drop(number, time, "window expired without lane %s" % ",".join(str(lane) for lane in missing))
@@ -703,11 +776,10 @@ class Sequencer:
         held_out = [self.held_out_sync[lane].clock(system.lanes[lane].held_out) for lane in range(LANES)]
         blocked = [lane_reset[lane] or held_out[lane] for lane in range(LANES)]
 
-        # Steps of the synchronized frame-start counts
-        counts = []
-        for lane in range(LANES):
-            queue = system.start_counts[lane]
-            counts.append(queue.pop(0)[1] if queue and queue[0][0] <= time else None)
+        # Steps of the synchronized counts
+        starts = [step_due(system.start_counts[lane], time) for lane in range(LANES)]
+        firsts = [step_due(system.first_counts[lane], time) for lane in range(LANES)]
+        wholes = [step_due(system.whole_counts[lane], time) for lane in range(LANES)]
 
         if core_reset:
             self.clear()
@@ -731,37 +803,52 @@ class Sequencer:
 
         self.step_read(time)
 
-        # Popped words. A frame-start word ends a short frame before the frame starts of the cycle are taken.
+        # FIFO pops
         popped = [None] * LANES
         for lane in range(LANES):
             fifo = system.fifos[lane]
             if not fifo or fifo[0][0] > time:
                 continue
             entry = fifo.pop(0)
+            if not blocked[lane]:
+                popped[lane] = entry
+
+        # Lost words
+        for lane in range(LANES):
+            if popped[lane] is not None and popped[lane][1] and self.writers[lane] is not None:
+                self.lose_words(lane, self.writers[lane][0], time)
+            if firsts[lane] is not None and not blocked[lane] and self.pending[lane] is not None:
+                self.lose_words(lane, self.pending[lane], time)
+
+        # First and whole counts
+        for lane in range(LANES):
             if blocked[lane]:
                 continue
-            popped[lane] = entry
-            if entry[1]:
-                self.end_short_frame(lane, time)
+            if firsts[lane] is not None:
+                self.pending[lane] = self.reserved[lane]
+                self.reserved[lane] = None
+            if wholes[lane] is not None:
+                self.whole[lane] = True
 
         # Frame starts
         for lane in range(LANES):
-            if counts[lane] is not None and not blocked[lane]:
-                self.frame_start(lane, counts[lane], time)
+            if starts[lane] is not None and not blocked[lane]:
+                self.frame_start(lane, time)
 
         # Words
         for lane in range(LANES):
             if popped[lane] is None:
                 continue
-            _, start, payload, tag = popped[lane]
+            _, start, payload = popped[lane]
             if start:
-                self.first_word(lane, payload, tag, counts[lane] is not None, time)
+                self.first_word(lane, payload, time)
             else:
                 self.write(lane, payload, time)
 
-        # A lane that joins and loses alignment in the same cycle is not stale in that slot.
+        # A lane that joins and loses alignment in the same cycle is not stale in that slot. A rejoin keeps
+        # the epoch of the first join, so a lane that gave up its place there stays stale.
         for number, lane in self.joined_now:
-            self.slots[number].join_epoch[lane] = self.epoch[lane]
+            self.slots[number].join_epoch.setdefault(lane, self.epoch[lane])
         self.cycle += 1
 
 
@@ -784,6 +871,8 @@ class FrameSystem:
         self.align_rule = align_rule
         self.fifos = [[] for _ in range(LANES)]
         self.start_counts = [[] for _ in range(LANES)]
+        self.first_counts = [[] for _ in range(LANES)]
+        self.whole_counts = [[] for _ in range(LANES)]
         self.events = []
         self.bus = []
         self.frames = []

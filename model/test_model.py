@@ -494,17 +494,109 @@ class JoinTest(unittest.TestCase):
 
     def test_short_frame_clears_opener(self):
         # Lane 0 cuts frame 2 off after 20 symbols and starts frame 3 78 cycles early, pausing 32 cycles
-        # before its first word. It opens a slot while still aligned, and the short frame is found
-        # only when that first word arrives, shortly before the slot expires.
+        # before its first word. Frame 2's slot is too old to rejoin, so lane 0 gives up its place there
+        # and opens a slot unaligned, whose expiry must not hold lanes 1 to 3 out.
         lanes_in = periodic(6, model.BLOCK_SYMBOLS, shift={0: {3: -78}}, gaps={0: {3: [(5, 32)]}}, lengths={0: {2: 20}})
         system = model.FrameSystem(lanes_in).run(1300)
         self.assertEqual(system.held_out(), [False] * 4)
         self.assertEqual(system.frame_ids(), [0, 1, 4, 5])
         timeline = system.timeline()
+        self.assertNotIn("hold-out request", timeline)
+        given_up = re.search(r"lane 0 gives up slot (\d) \(short frame\)", timeline)
+        self.assertIsNotNone(given_up)
+        self.assertIn("slot %s dropped (window expired without lane 0)" % given_up.group(1), timeline)
+        expired = re.search(r"slot (\d) dropped \(window expired without lane 1,2,3\)", timeline)
+        self.assertIsNotNone(expired)
+        self.assertIn("lane 0 opens slot %s\n" % expired.group(1), timeline)
+
+
+def planned(frames):
+    """A lane's cycles from (start, frame, length) entries in time order."""
+    cycles = []
+    for start, frame, length in frames:
+        if start < len(cycles):
+            raise ValueError("frame %s starts before the one ahead of it ends" % frame)
+        cycles.extend([IDLE] * (start - len(cycles)))
+        cycles.extend((True, index == 0, frame) for index in range(length))
+    return cycles
+
+
+class ShortFrameTest(unittest.TestCase):
+    """Short frames right before frame 2 give up their places and rejoin the slot for the whole frame."""
+
+    PERIOD = 576
+
+    def run_frames(self, shorts, delays):
+        # Lane l sends the short frames of lengths shorts[l] delays[l] cycles after frame 2's start, then frame 2.
+        lanes_in = []
+        for lane in range(model.LANES):
+            plan = [(LEAD + self.PERIOD * frame, frame, model.BLOCK_SYMBOLS) for frame in (0, 1)]
+            start = LEAD + 2 * self.PERIOD + delays[lane]
+            for length in shorts[lane]:
+                plan.append((start, "short", length))
+                start += length
+            plan.append((start, 2, model.BLOCK_SYMBOLS))
+            plan += [(LEAD + self.PERIOD * frame, frame, model.BLOCK_SYMBOLS) for frame in (3, 4)]
+            lanes_in.append(model.LaneInput(planned(plan), phase=37 * lane))
+        return model.FrameSystem(lanes_in).run(3100)
+
+    def check(self, system, dropped):
+        self.assertEqual(system.frame_ids(), list(range(5)))
+        self.assertEqual(system.sequencer.frames_out, 5)
+        self.assertEqual(system.sequencer.frames_dropped, dropped)
+        self.assertEqual(system.held_out(), [False] * 4)
+        self.assertNotIn("hold-out request", system.timeline())
+
+    def check_realigned(self, system):
+        # Every lane gave up a place in frame 2's slot, so its completion aligns nobody and frame 3's does.
+        openings = [text for _, text in system.events if text.startswith("lane 0 opens slot")]
+        self.assertEqual([text.endswith("(aligned)") for text in openings], [False, True, True, False, True])
+
+    def test_one_symbol_frames(self):
+        for delay in (0, 1, 2, 3, 5, 8, 16, 32):
+            with self.subTest(delay=delay):
+                system = self.run_frames([[1]] * 4, [0, delay, delay, delay])
+                self.check(system, 1)
+                self.check_realigned(system)
+
+    def test_short_frames(self):
+        # Delays below and above the short frame's length, and lengths on both sides of the first word
+        for length in (2, 5, 10, 11, 17, 24, 60, 137):
+            for delay in (0, 3, 12, 32):
+                with self.subTest(length=length, delay=delay):
+                    system = self.run_frames([[length]] * 4, [0, delay, delay, delay])
+                    self.check(system, 1)
+
+    def test_burst(self):
+        # Every short frame moves the slot on by one generation, so each is counted once.
+        for spread in (0, 8):
+            with self.subTest(spread=spread):
+                system = self.run_frames([[12, 1, 1, 1]] * 4, [spread * lane for lane in range(model.LANES)])
+                self.check(system, 4)
+                self.check_realigned(system)
+
+    def test_short_frame_on_one_lane(self):
+        # Lanes 1 to 3 start frame 2 three cycles after lane 0's whole frame 2 starts.
+        for length in (1, 11):
+            with self.subTest(length=length):
+                system = self.run_frames([[length], [], [], []], [0] + [length + 3] * 3)
+                self.check(system, 1)
+                self.assertIsNone(re.search(r"slot \d dropped", system.timeline()))
+
+    def test_opener_gives_up_place(self):
+        # Lane 0 opens frame 2's slot aligned with a short frame 78 cycles early and gives up its place
+        # 20 cycles later. The slot expires before lanes 1 to 3 start, and its expiry holds nobody out.
+        system = self.run_frames([[20], [], [], []], [-78, 0, 0, 0])
+        timeline = system.timeline()
         expired = re.search(r"slot (\d) dropped \(window expired without lane 1,2,3\)", timeline)
         self.assertIsNotNone(expired)
         self.assertIn("lane 0 opens slot %s (aligned)" % expired.group(1), timeline)
+        self.assertIn("lane 0 gives up slot %s (short frame)" % expired.group(1), timeline)
         self.assertIn("slot %s opener unaligned" % expired.group(1), timeline)
+        self.assertEqual(system.frame_ids(), [0, 1, 3, 4])
+        self.assertEqual(system.held_out(), [False] * 4)
+        self.assertNotIn("hold-out request", timeline)
+        self.assertEqual(system.sequencer.frames_dropped, 3)
 
 
 class RingTest(unittest.TestCase):

@@ -2,11 +2,11 @@
 // A lane's frame start, seen through a Gray count from its lane interface, joins the oldest open slot that
 // the lane has not joined and that opened less than JOIN_WINDOW cycles ago, or else opens a free slot. Lanes
 // are taken in order 0 to 3 within a cycle, which we compute in parallel: at most one slot opens a cycle,
-// and every later lane with no older slot joins it. The frame's first word, tagged with the same count,
-// later binds to that slot, and the lane's next 127 words follow it. Once all four lanes have written a
-// slot it is read, oldest first, one bus word a cycle. Short frames, lost lanes and expired windows drop a
-// slot whole before its read begins, and a window opened by an aligned lane holds out the aligned lanes
-// it missed.
+// and every later lane with no older slot joins it. Two more counts step at the frame's block index 10,
+// from which on it sends a first word, and at index 137, from which on it is whole. A frame that ends
+// short gives its place to the lane's next frame start. Once all four lanes have written a slot it is
+// read, oldest first, one bus word a cycle. Lost lanes, lost words and expired windows drop a slot whole
+// before its read begins, and a window opened by an aligned lane holds out the aligned lanes it missed.
 module sdd_frame_seq
   import sdd_pkg::*;
 (
@@ -17,13 +17,14 @@ module sdd_frame_seq
   input  logic [LANES-1:0]          lane_rst_n,
   input  logic [LANES-1:0]          lane_held_out,
 
-  // Accepted frame starts, Gray counts in the lane clocks
+  // Accepted frame starts and block indices 10 and 137, Gray counts in the lane clocks
   input  logic [LANES-1:0][1:0]     lane_start_count,
+  input  logic [LANES-1:0]          lane_first_count,
+  input  logic [LANES-1:0]          lane_whole_count,
 
   // FIFO words
   input  logic [LANES-1:0]          word_valid,
   input  logic [LANES-1:0]          word_frame_start,
-  input  logic [LANES-1:0][1:0]     word_tag,
 
   // Write commands, one cycle after their word
   output logic [LANES-1:0]          write_enable,
@@ -85,11 +86,15 @@ module sdd_frame_seq
   logic [SLOTS-1:0] opener_aligned;
   logic [SLOTS-1:0][LANES-1:0] opener;
   logic [SLOTS-1:0][SLOTS-1:0] older;
+  logic [SLOTS-1:0][LANES-1:0][2:0] given_up;
+  logic [SLOTS-1:0][2:0] given_up_most;
 
   logic [LANES-1:0][SLOTS-1:0] writer;
   logic [LANES-1:0][6:0] writer_position;
+  logic [LANES-1:0] writer_current;
   logic [LANES-1:0][SLOTS-1:0] reserved;
-  logic [LANES-1:0][1:0] reserved_tag;
+  logic [LANES-1:0][SLOTS-1:0] pending;
+  logic [LANES-1:0] frame_whole;
   logic [LANES-1:0] aligned;
 
   logic read_active;
@@ -106,6 +111,10 @@ module sdd_frame_seq
   logic [LANES-1:0] data_word;
   logic [LANES-1:0][1:0] start_count_sync;
   logic [LANES-1:0][1:0] start_count_seen;
+  logic [LANES-1:0] first_step;
+  logic [LANES-1:0] whole_step;
+  logic [LANES-1:0][1:0] frame_count_sync;
+  logic [LANES-1:0][1:0] frame_count_seen;
 
   sdd_sync #(.WIDTH(LANES)) u_held_out_sync (
     .clk(clk),
@@ -132,13 +141,33 @@ module sdd_frame_seq
     .q(start_count_sync)
   );
 
+  // The first and whole counts of a frame step at least one lane cycle
+  // before the lane's next frame start, so the synchronizers never show them
+  // after it. They may show in the same cycle, and are then taken first.
+  logic [LANES-1:0][1:0] frame_count;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      frame_count[l] = {lane_whole_count[l], lane_first_count[l]};
+    end
+  end
+
+  sdd_sync #(.WIDTH(2 * LANES)) u_frame_sync (
+    .clk(clk),
+    .d(frame_count),
+    .q(frame_count_sync)
+  );
+
   always_ff @(posedge clk) begin
     start_count_seen <= start_count_sync;
+    frame_count_seen <= frame_count_sync;
   end
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       frame_start[l] = start_count_sync[l] != start_count_seen[l] && !blocked[l];
+      first_step[l] = frame_count_sync[l][0] != frame_count_seen[l][0] && !blocked[l];
+      whole_step[l] = frame_count_sync[l][1] != frame_count_seen[l][1] && !blocked[l];
     end
   end
 
@@ -167,50 +196,74 @@ module sdd_frame_seq
   assign lowest_free = is_free & ~(is_free - 1'b1);
   assign any_free = |is_free;
 
-  // Lane losses and expired windows come first in a cycle. A lane's writer
-  // points at the open slot that it is writing, and its reservation at the
-  // slot of a frame start whose first word has not come yet.
+  // Lane losses, expired windows and lost words come first in a cycle, and
+  // their slots are free from the next cycle. A lane's reservation points at
+  // the slot of its latest frame start, its pending slot at the slot of a
+  // frame that has passed block index 10 and whose first word has not come
+  // yet, and its writer at the slot that it is writing. A frame-start word
+  // that finds the writer short of 128 words, or a first-count step that
+  // finds the pending slot still waiting, shows words lost in the FIFO.
   logic [SLOTS-1:0] lane_loss;
   logic [SLOTS-1:0] expire;
+  logic [LANES-1:0][SLOTS-1:0] raw_short;
+  logic [LANES-1:0][SLOTS-1:0] lost_word;
+  logic [SLOTS-1:0] drop;
 
   always_comb begin
     lane_loss = '0;
+    drop = '0;
     for (int l = 0; l < LANES; l++) begin
       if (blocked[l]) begin
-        lane_loss = lane_loss | writer[l] | reserved[l];
+        lane_loss = lane_loss | writer[l] | pending[l] | reserved[l];
       end
+      raw_short[l] = start_word[l] ? writer[l] : '0;
+      lost_word[l] = first_step[l] ? pending[l] : '0;
+      drop = drop | raw_short[l] | lost_word[l];
     end
     for (int s = 0; s < SLOTS; s++) begin
       expire[s] = is_open[s] && !young[s] && !(&joined[s]);
     end
+    drop = drop | lane_loss | expire;
   end
 
-  // A frame-start word that finds its lane still writing a slot in which it
-  // has not reached 128 words ends a short frame there. These drops are known
-  // before the frame starts of the cycle are taken.
-  logic [LANES-1:0][SLOTS-1:0] raw_short;
-  logic [LANES-1:0][SLOTS-1:0] short_drop;
-  logic [SLOTS-1:0] dropped_so_far;
+  // A frame start ends the lane's current frame. If that frame is short and
+  // holds a place in a slot, the lane gives the place up and, while the slot
+  // is young, takes it again, so the next frame takes the short frame's place
+  // and writes over its words.
+  logic [LANES-1:0] whole_now;
+  logic [LANES-1:0][SLOTS-1:0] reservation_now;
+  logic [LANES-1:0][SLOTS-1:0] pending_now;
+  logic [LANES-1:0][SLOTS-1:0] place;
+  logic [LANES-1:0] give_up;
+  logic [LANES-1:0] own_short;
+  logic [LANES-1:0][SLOTS-1:0] leave;
+  logic [LANES-1:0][SLOTS-1:0] rejoin;
+  logic [LANES-1:0] rejoining;
+  logic [SLOTS-1:0][LANES-1:0] joined_now;
 
   always_comb begin
-    dropped_so_far = lane_loss | expire;
     for (int l = 0; l < LANES; l++) begin
-      raw_short[l] = start_word[l] ? writer[l] : '0;
-      short_drop[l] = raw_short[l] & ~dropped_so_far;
-      dropped_so_far = dropped_so_far | raw_short[l];
+      whole_now[l] = frame_whole[l] || whole_step[l];
+      reservation_now[l] = first_step[l] ? '0 : reserved[l];
+      pending_now[l] = first_step[l] ? reserved[l] : pending[l];
+      place[l] = reservation_now[l] | pending_now[l] | (writer_current[l] ? writer[l] : '0);
+      give_up[l] = frame_start[l] && !whole_now[l];
+      own_short[l] = give_up[l] && |place[l];
+      leave[l] = give_up[l] ? place[l] & ~drop : '0;
+      rejoin[l] = leave[l] & young;
+      rejoining[l] = |rejoin[l];
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        joined_now[s][l] = joined[s][l] && !leave[l][s];
+      end
     end
   end
 
-  // Frame starts in lane order. A frame start that finds the lane's previous
-  // reservation still waiting for its first word ends a frame too short to
-  // have one, so that slot is dropped. A lane with no older slot to join
-  // takes the lowest slot that was free at the start of the cycle, and every
-  // later lane with no older slot joins that one, so at most one slot opens a
-  // cycle. A slot that a short frame drops is free from the next cycle.
-  logic [LANES-1:0][SLOTS-1:0] raw_tiny;
-  logic [SLOTS-1:0] dropped_all;
-  logic [LANES-1:0][SLOTS-1:0] dropped_before;
-  logic [LANES-1:0][SLOTS-1:0] tiny_drop;
+  // Other frame starts in lane order. A lane joins the oldest young slot
+  // that it has not joined. A lane with none takes the lowest slot that was
+  // free at the start of the cycle, and every later lane with none joins that
+  // one, so at most one slot opens a cycle.
   logic [LANES-1:0][SLOTS-1:0] candidate;
   logic [LANES-1:0][SLOTS-1:0] oldest;
   logic [LANES-1:0] need_new;
@@ -218,68 +271,75 @@ module sdd_frame_seq
   logic [LANES-1:0] discard;
 
   always_comb begin
-    dropped_all = dropped_so_far;
-    for (int l = 0; l < LANES; l++) begin
-      raw_tiny[l] = frame_start[l] ? reserved[l] : '0;
-      dropped_before[l] = dropped_all;
-      tiny_drop[l] = raw_tiny[l] & ~dropped_all;
-      dropped_all = dropped_all | raw_tiny[l];
-    end
-
     for (int l = 0; l < LANES; l++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        candidate[l][s] = frame_start[l] && is_open[s] && young[s] && !joined[s][l] && !dropped_before[l][s];
+        candidate[l][s] = frame_start[l] && !rejoining[l] && is_open[s] && young[s] && !joined[s][l] && !drop[s];
       end
       for (int s = 0; s < SLOTS; s++) begin
         oldest[l][s] = candidate[l][s] && !(|(candidate[l] & older_than[s]));
       end
-      need_new[l] = frame_start[l] && !(|candidate[l]);
+      need_new[l] = frame_start[l] && !rejoining[l] && !(|candidate[l]);
       join_new[l] = need_new[l] && any_free;
       discard[l] = need_new[l] && !any_free;
     end
   end
 
-  // A frame-start word binds to the reservation of the frame start whose
-  // count it carries, and any other is ignored with the rest of its frame
-  logic [LANES-1:0] matched;
+  // A frame-start word binds to the lane's pending slot, and with none it is
+  // ignored with the rest of its frame
+  logic [LANES-1:0][SLOTS-1:0] pending_kept;
   logic [LANES-1:0] bound;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      matched[l] = start_word[l] && !frame_start[l] && |reserved[l] && reserved_tag[l] == word_tag[l];
+      pending_kept[l] = pending_now[l] & ~leave[l] & ~drop;
+      bound[l] = start_word[l] && |pending_kept[l];
     end
   end
 
-  // Drops and joins of this cycle
-  logic [SLOTS-1:0] drop;
+  // Joins of this cycle
   logic [SLOTS-1:0] reopen;
   logic [LANES-1:0] first_new;
   logic open_aligned;
   logic [LANES-1:0][SLOTS-1:0] target;
   logic [SLOTS-1:0][LANES-1:0] joiners;
+  logic [SLOTS-1:0][LANES-1:0] rejoiners;
   logic [LANES-1:0] unalign;
 
-  assign drop = dropped_all;
   assign reopen = |join_new ? lowest_free : '0;
   assign first_new = join_new & ~(join_new - 1'b1);
   assign open_aligned = |(first_new & aligned & ~unalign);
 
-  // A lane that joined an older slot loses it if a later lane's frame start
-  // drops that slot in the same cycle. A slot dropped for a lost lane takes
-  // the alignment of every lane that had joined it, because the rest of that
-  // frame may open a slot which those lanes can no longer join.
+  // A slot dropped for a lost lane takes the alignment of every lane that
+  // had joined it, because the rest of that frame may open a slot which
+  // those lanes can no longer join
   logic [LANES-1:0] peer_loss;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      target[l] = (oldest[l] & ~drop) | (join_new[l] ? lowest_free : '0);
+      target[l] = rejoin[l] | oldest[l] | (join_new[l] ? lowest_free : '0);
       peer_loss[l] = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
         joiners[s][l] = target[l][s];
+        rejoiners[s][l] = rejoin[l][s];
         peer_loss[l] = peer_loss[l] || (lane_loss[s] && joined[s][l]);
       end
-      unalign[l] = blocked[l] || |tiny_drop[l] || |short_drop[l] || peer_loss[l];
-      bound[l] = matched[l] && !(|(reserved[l] & drop));
+      unalign[l] = blocked[l] || own_short[l] || |raw_short[l] || |lost_word[l] || peer_loss[l];
+    end
+  end
+
+  // Each slot counts the places that every lane has given up in it and
+  // rejoined. The first lane to pass the slot's largest count moves the slot
+  // on to the next frame: the short frame counts as dropped, and the window
+  // starts again, since the other lanes' next frame starts follow their own.
+  // A lane that cannot rejoin leaves the slot to expire, which counts it.
+  logic [SLOTS-1:0] next_frame;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      next_frame[s] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        next_frame[s] = next_frame[s] || (rejoiners[s][l] && given_up[s][l] == given_up_most[s]);
+      end
     end
   end
 
@@ -293,7 +353,7 @@ module sdd_frame_seq
   always_comb begin
     completed_lanes = '0;
     for (int l = 0; l < LANES; l++) begin
-      write_now[l] = data_word[l] && |writer[l];
+      write_now[l] = data_word[l] && |(writer[l] & ~leave[l]);
       last_word[l] = write_now[l] && writer_position[l] == 7'(LAST);
     end
     for (int s = 0; s < SLOTS; s++) begin
@@ -369,11 +429,26 @@ module sdd_frame_seq
         joined[s] <= '0;
         done[s] <= '0;
       end else if (is_open[s]) begin
-        joined[s] <= joined[s] | joiners[s];
+        joined[s] <= joined_now[s] | joiners[s];
         done[s] <= done[s] | finish[s];
       end else begin
         joined[s] <= joiners[s];
         done[s] <= '0;
+      end
+    end
+  end
+
+  // Places given up in each slot
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!rst_n || !is_open[s]) begin
+        given_up[s] <= '0;
+        given_up_most[s] <= '0;
+      end else begin
+        for (int l = 0; l < LANES; l++) begin
+          given_up[s][l] <= given_up[s][l] + 3'(rejoiners[s][l]);
+        end
+        given_up_most[s] <= given_up_most[s] + 3'(next_frame[s]);
       end
     end
   end
@@ -394,11 +469,12 @@ module sdd_frame_seq
     end
   end
 
-  // Join window. A slot is young from the cycle it opens to JOIN_WINDOW - 1
-  // cycles later; the age counts from 0 in the cycle after it opens.
+  // Join window. A slot is young from the cycle it opens, or moves on to a
+  // lane's next frame, to JOIN_WINDOW - 1 cycles later; the age counts from 0
+  // in the cycle after.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (!rst_n || !is_open[s]) begin
+      if (!rst_n || !is_open[s] || next_frame[s]) begin
         age[s] <= '0;
         young[s] <= 1'b1;
       end else if (young[s]) begin
@@ -419,20 +495,33 @@ module sdd_frame_seq
     end
   end
 
-  // Reservations, from a frame start to its first word
+  // Reservations, from a frame start to block index 10, pending slots, from
+  // there to the first word, and the state of the lane's current frame
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
-      reserved_tag <= '0;
+      pending <= '0;
+      frame_whole <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (blocked[l]) begin
           reserved[l] <= '0;
         end else if (frame_start[l]) begin
           reserved[l] <= target[l];
-          reserved_tag[l] <= start_count_sync[l];
-        end else if (matched[l] || |(reserved[l] & drop)) begin
+        end else if (first_step[l] || |(reserved[l] & drop)) begin
           reserved[l] <= '0;
+        end
+
+        if (blocked[l] || bound[l]) begin
+          pending[l] <= '0;
+        end else begin
+          pending[l] <= pending_kept[l];
+        end
+
+        if (blocked[l] || frame_start[l]) begin
+          frame_whole[l] <= 1'b0;
+        end else if (whole_step[l]) begin
+          frame_whole[l] <= 1'b1;
         end
       end
     end
@@ -443,20 +532,27 @@ module sdd_frame_seq
     if (!rst_n) begin
       writer <= '0;
       writer_position <= '0;
+      writer_current <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (blocked[l]) begin
           writer[l] <= '0;
         end else if (start_word[l]) begin
-          writer[l] <= bound[l] ? reserved[l] : '0;
+          writer[l] <= bound[l] ? pending_kept[l] : '0;
           writer_position[l] <= 7'd1;
         end else begin
-          if (last_word[l] || |(writer[l] & drop)) begin
+          if (last_word[l] || |(writer[l] & (drop | leave[l]))) begin
             writer[l] <= '0;
           end
           if (write_now[l]) begin
             writer_position[l] <= writer_position[l] + 7'd1;
           end
+        end
+
+        if (blocked[l] || frame_start[l]) begin
+          writer_current[l] <= 1'b0;
+        end else if (bound[l]) begin
+          writer_current[l] <= 1'b1;
         end
       end
     end
@@ -474,7 +570,7 @@ module sdd_frame_seq
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (start_word[l]) begin
-        write_slot[l] <= encode(reserved[l]);
+        write_slot[l] <= encode(pending_kept[l]);
         write_position[l] <= '0;
       end else begin
         write_slot[l] <= encode(writer[l]);
@@ -564,6 +660,7 @@ module sdd_frame_seq
   // Frame counters. Drops can come several to a cycle, so the Gray copy
   // steps after the total one count a cycle, to change one bit at a time.
   logic [SLOTS-1:0] dropped_slots;
+  logic [SLOTS-1:0] moved_slots;
   logic [LANES-1:0] discarded_frames;
   logic [7:0] dropped_total;
   logic [7:0] dropped_shown;
@@ -574,12 +671,15 @@ module sdd_frame_seq
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropped_slots <= '0;
+      moved_slots <= '0;
       discarded_frames <= '0;
       dropped_total <= '0;
     end else begin
       dropped_slots <= drop;
+      moved_slots <= next_frame;
       discarded_frames <= discard;
-      dropped_total <= dropped_total + 8'(count_ones(dropped_slots)) + 8'(count_ones(discarded_frames));
+      dropped_total <= dropped_total + 8'(count_ones(dropped_slots)) + 8'(count_ones(moved_slots))
+        + 8'(count_ones(discarded_frames));
     end
   end
 

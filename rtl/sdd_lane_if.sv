@@ -34,9 +34,10 @@ module sdd_lane_if
   input  logic                     holdout_request,
   output logic                     held_out,
 
-  // Frame starts for the sequencer, and the count that goes with the frame's first word
+  // Frame counts for the sequencer
   output logic [1:0]               start_count,
-  output logic [1:0]               start_tag
+  output logic                     first_count,
+  output logic                     whole_count
 );
 
   // Reset and crossings in
@@ -177,13 +178,22 @@ module sdd_lane_if
     end
   end
 
-  // Frame-start count. The sequencer times its join window from each step of
-  // this count, which keeps the window independent of valid gaps before block
-  // index 10, where the partition emits the frame's first word. The count is
-  // noted at that symbol and travels with the word through the FIFO.
+  // Frame counts for the sequencer. It times its join window from each step
+  // of the start count, which keeps the window independent of valid gaps
+  // before block index 10, where the partition emits the frame's first word.
+  // The first count steps at that symbol and the whole count at the 138th,
+  // so at the next frame start the sequencer knows whether the frame sends a
+  // word and whether it is whole.
   // verilator lint_off UNUSEDSIGNAL
   logic [1:0] start_binary;
+  logic first_binary;
+  logic whole_binary;
   // verilator lint_on UNUSEDSIGNAL
+  logic first_symbol;
+  logic whole_symbol;
+
+  assign first_symbol = accept_symbol && !frame_start_in && symbol_count == 8'(LEAD_SYMBOLS + WINDOW);
+  assign whole_symbol = accept_symbol && !frame_start_in && symbol_count == 8'(LEAD_SYMBOLS + WINDOW + POSITIONS - 1);
 
   sdd_gray_counter #(.WIDTH(2)) u_start_counter (
     .clk(lane_clk),
@@ -193,13 +203,21 @@ module sdd_lane_if
     .gray(start_count)
   );
 
-  always_ff @(posedge lane_clk) begin
-    if (!lane_rst_n) begin
-      start_tag <= '0;
-    end else if (accept_symbol && !frame_start_in && symbol_count == 8'(LEAD_SYMBOLS + WINDOW)) begin
-      start_tag <= start_count;
-    end
-  end
+  sdd_gray_counter #(.WIDTH(1)) u_first_counter (
+    .clk(lane_clk),
+    .rst_n(lane_rst_n),
+    .increment(first_symbol),
+    .binary(first_binary),
+    .gray(first_count)
+  );
+
+  sdd_gray_counter #(.WIDTH(1)) u_whole_counter (
+    .clk(lane_clk),
+    .rst_n(lane_rst_n),
+    .increment(whole_symbol),
+    .binary(whole_binary),
+    .gray(whole_count)
+  );
 
   // Partition inputs
   logic [8*SYM_W-1:0] active;

@@ -140,7 +140,8 @@ module sdd_top
   logic [LANES-1:0] holdout_request;
   logic [LANES-1:0] held_out;
   logic [LANES-1:0][1:0] start_count;
-  logic [LANES-1:0][1:0] start_tag;
+  logic [LANES-1:0] first_count;
+  logic [LANES-1:0] whole_count;
 
   sdd_lane_if u_lane_if0 (
     .lane_clk(lane_clk0),
@@ -162,7 +163,8 @@ module sdd_top
     .holdout_request(holdout_request[0]),
     .held_out(held_out[0]),
     .start_count(start_count[0]),
-    .start_tag(start_tag[0])
+    .first_count(first_count[0]),
+    .whole_count(whole_count[0])
   );
 
   sdd_lane_if u_lane_if1 (
@@ -185,7 +187,8 @@ module sdd_top
     .holdout_request(holdout_request[1]),
     .held_out(held_out[1]),
     .start_count(start_count[1]),
-    .start_tag(start_tag[1])
+    .first_count(first_count[1]),
+    .whole_count(whole_count[1])
   );
 
   sdd_lane_if u_lane_if2 (
@@ -208,7 +211,8 @@ module sdd_top
     .holdout_request(holdout_request[2]),
     .held_out(held_out[2]),
     .start_count(start_count[2]),
-    .start_tag(start_tag[2])
+    .first_count(first_count[2]),
+    .whole_count(whole_count[2])
   );
 
   sdd_lane_if u_lane_if3 (
@@ -231,7 +235,8 @@ module sdd_top
     .holdout_request(holdout_request[3]),
     .held_out(held_out[3]),
     .start_count(start_count[3]),
-    .start_tag(start_tag[3])
+    .first_count(first_count[3]),
+    .whole_count(whole_count[3])
   );
 
   sdd_lane u_lane0 (
@@ -305,72 +310,70 @@ module sdd_top
   // Top-level chains are stitched after placement
   assign scan_out[21:16] = '0;
 
-  // FIFOs into the core clock, each word with its frame-start tag. Either
-  // domain's reset clears both sides.
+  // FIFOs into the core clock. Either domain's reset clears both sides.
   logic [LANES-1:0] fifo_wr_rst_n;
   logic [LANES-1:0] fifo_rd_rst_n;
   logic [LANES-1:0] word_valid;
   logic [LANES-1:0] word_frame_start;
   logic [LANES-1:0][WORD_W-1:0] word_data;
-  logic [LANES-1:0][1:0] word_tag;
 
   assign fifo_wr_rst_n = lane_rst_sync_n & core_rst_lane_n;
   assign fifo_rd_rst_n = lane_rst_core_n & {LANES{core_rst_sync_n}};
 
-  sdd_async_fifo #(.WIDTH(WORD_W + 2)) u_fifo0 (
+  sdd_async_fifo #(.WIDTH(WORD_W)) u_fifo0 (
     .wr_clk(lane_clk0),
     .wr_rst_n(fifo_wr_rst_n[0]),
     .test_en(scan_en),
     .wr_valid(lane_llr_valid[0]),
     .wr_frame_start(lane_llr_frame_start[0]),
-    .wr_data({start_tag[0], lane_llr[0]}),
+    .wr_data(lane_llr[0]),
     .rd_clk(core_clk),
     .rd_rst_n(fifo_rd_rst_n[0]),
     .rd_valid(word_valid[0]),
     .rd_frame_start(word_frame_start[0]),
-    .rd_data({word_tag[0], word_data[0]})
+    .rd_data(word_data[0])
   );
 
-  sdd_async_fifo #(.WIDTH(WORD_W + 2)) u_fifo1 (
+  sdd_async_fifo #(.WIDTH(WORD_W)) u_fifo1 (
     .wr_clk(lane_clk1),
     .wr_rst_n(fifo_wr_rst_n[1]),
     .test_en(scan_en),
     .wr_valid(lane_llr_valid[1]),
     .wr_frame_start(lane_llr_frame_start[1]),
-    .wr_data({start_tag[1], lane_llr[1]}),
+    .wr_data(lane_llr[1]),
     .rd_clk(core_clk),
     .rd_rst_n(fifo_rd_rst_n[1]),
     .rd_valid(word_valid[1]),
     .rd_frame_start(word_frame_start[1]),
-    .rd_data({word_tag[1], word_data[1]})
+    .rd_data(word_data[1])
   );
 
-  sdd_async_fifo #(.WIDTH(WORD_W + 2)) u_fifo2 (
+  sdd_async_fifo #(.WIDTH(WORD_W)) u_fifo2 (
     .wr_clk(lane_clk2),
     .wr_rst_n(fifo_wr_rst_n[2]),
     .test_en(scan_en),
     .wr_valid(lane_llr_valid[2]),
     .wr_frame_start(lane_llr_frame_start[2]),
-    .wr_data({start_tag[2], lane_llr[2]}),
+    .wr_data(lane_llr[2]),
     .rd_clk(core_clk),
     .rd_rst_n(fifo_rd_rst_n[2]),
     .rd_valid(word_valid[2]),
     .rd_frame_start(word_frame_start[2]),
-    .rd_data({word_tag[2], word_data[2]})
+    .rd_data(word_data[2])
   );
 
-  sdd_async_fifo #(.WIDTH(WORD_W + 2)) u_fifo3 (
+  sdd_async_fifo #(.WIDTH(WORD_W)) u_fifo3 (
     .wr_clk(lane_clk3),
     .wr_rst_n(fifo_wr_rst_n[3]),
     .test_en(scan_en),
     .wr_valid(lane_llr_valid[3]),
     .wr_frame_start(lane_llr_frame_start[3]),
-    .wr_data({start_tag[3], lane_llr[3]}),
+    .wr_data(lane_llr[3]),
     .rd_clk(core_clk),
     .rd_rst_n(fifo_rd_rst_n[3]),
     .rd_valid(word_valid[3]),
     .rd_frame_start(word_frame_start[3]),
-    .rd_data({word_tag[3], word_data[3]})
+    .rd_data(word_data[3])
   );
 
   // Lane erasure between each FIFO and its write crossbar
@@ -433,9 +436,10 @@ module sdd_top
     .lane_rst_n(lane_rst_core_n),
     .lane_held_out(held_out),
     .lane_start_count(start_count),
+    .lane_first_count(first_count),
+    .lane_whole_count(whole_count),
     .word_valid(word_valid),
     .word_frame_start(word_frame_start),
-    .word_tag(word_tag),
     .write_enable(write_enable),
     .write_slot(write_slot),
     .write_position(write_position),

@@ -78,8 +78,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Crossings between the lane, core and ring domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_erase.erase", "u_fifo*.u_rd_pointer.gray", "u_fifo*.u_wr_pointer.gray", "u_lane*.discard_gray", "u_lane_if*.cfg_acknowledge", "u_lane_if*.held_out", "u_lane_if*.reload_request", "u_lane_if*.u_start_counter.gray", "u_ring.cfg_request", "u_seq.holdout_request", "u_seq.u_dropped_counter.gray", "u_seq.u_out_counter.gray"]
-reason = "FIFO pointers, frame-start counts and status counters are Gray-coded registers that change one bit at a time; the handshake and hold-out levels stay put until the other side answers; each lane's erase level crosses alone and is read only at a frame-start word"
+from = ["u_ring.u_erase.erase", "u_fifo*.u_rd_pointer.gray", "u_fifo*.u_wr_pointer.gray", "u_lane*.discard_gray", "u_lane_if*.cfg_acknowledge", "u_lane_if*.held_out", "u_lane_if*.reload_request", "u_lane_if*.u_start_counter.gray", "u_lane_if*.u_first_counter.gray", "u_lane_if*.u_whole_counter.gray", "u_ring.cfg_request", "u_seq.holdout_request", "u_seq.u_dropped_counter.gray", "u_seq.u_out_counter.gray"]
+reason = "FIFO pointers, the frame-start, first-word and whole-frame counts and status counters are Gray-coded registers that change one bit at a time; the handshake and hold-out levels stay put until the other side answers; each lane's erase level crosses alone and is read only at a frame-start word"
 
 [[crossing]]
 scheme = "reset"

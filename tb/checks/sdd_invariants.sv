@@ -87,7 +87,10 @@ module sdd_frame_seq_invariants #(
   input logic [SLOTS-1:0][LANES-1:0]       joined,
   input logic [SLOTS-1:0][LANES-1:0]       done,
   input logic [LANES-1:0][SLOTS-1:0]       writer,
+  input logic [LANES-1:0][SLOTS-1:0]       pending,
   input logic [LANES-1:0][SLOTS-1:0]       reserved,
+  input logic [LANES-1:0]                  first_step,
+  input logic [LANES-1:0]                  start_word,
   input logic                              read_active,
   input logic [1:0]                        read_slot_q
 );
@@ -103,8 +106,8 @@ module sdd_frame_seq_invariants #(
     end
   end
 
-  // A lane's writer and reservation point at exactly the open slots that it
-  // joined and has not finished, one each at most
+  // A lane's writer, pending slot and reservation point at exactly the open
+  // slots that it joined and has not finished, one each at most
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [SLOTS-1:0] unfinished;
 
@@ -113,10 +116,16 @@ module sdd_frame_seq_invariants #(
     end
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !armed)
-      (writer[l] | reserved[l]) == unfinished && (writer[l] & reserved[l]) == '0
-      && $onehot0(writer[l]) && $onehot0(reserved[l]))
-      else $error("lane %0d writes slots %b and reserves %b, with unfinished slots %b", l, writer[l], reserved[l],
-        unfinished);
+      (writer[l] | pending[l] | reserved[l]) == unfinished
+      && (writer[l] & pending[l]) == '0 && (writer[l] & reserved[l]) == '0 && (pending[l] & reserved[l]) == '0
+      && $onehot0(writer[l]) && $onehot0(pending[l]) && $onehot0(reserved[l]))
+      else $error("lane %0d writes slots %b, waits for a first word in %b and reserves %b, with unfinished slots %b",
+        l, writer[l], pending[l], reserved[l], unfinished);
+
+    // A frame's first word comes well after its first count and before the
+    // next frame's, so a first-count step never meets a frame-start word
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !armed) !(first_step[l] && start_word[l]))
+      else $error("lane %0d: first-count step and frame-start word in one cycle", l);
   end
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !armed) read_active |-> state[read_slot_q] == READING)
