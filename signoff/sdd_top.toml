@@ -120,7 +120,8 @@ reason = "the top is implemented again from its RTL with lane erasure, so only i
 figure = "power_mw"
 max = 189.2
 
-# Directed bench beside the main one: a frame that needs the fourth frame slot
+# Directed bench beside the main one: a short frame on one lane before its
+# whole frame, with the other lanes up to the end of the join window behind
 [[extra_bench]]
 top = "sdd_survivor_tb"
 files = ["tb/extra/sdd_survivor_tb.sv"]
@@ -128,13 +129,13 @@ timescale = "1ns/1fs"
 plusargs = ["+test=slots"]
 
 # Directed bench of the join window under valid gaps before block index 10,
-# the hold-out of lanes whose frame a lane reset or gap drops, and STATUS in
-# the ring cycle that takes a commit
+# the hold-out of lanes whose frame a lane reset or gap drops, STATUS in the
+# ring cycle that takes a commit, and whole frames right after short ones
 [[extra_bench]]
 top = "sdd_frame_rules_tb"
 files = ["tb/extra/sdd_frame_rules_tb.sv"]
 timescale = "1ns/1fs"
-plusargs = ["+test=gap_window", "+test=gap_window_far", "+test=reset_holdout", "+test=gap_holdout", "+test=status_commit", "+test=oldest_slot"]
+plusargs = ["+test=gap_window", "+test=gap_window_far", "+test=reset_holdout", "+test=gap_holdout", "+test=status_commit", "+test=oldest_slot", "+test=short_one", "+test=short_long", "+test=short_burst"]
 
 # Faults that leave the ports unchanged, seen by the invariants bound into
 # the RTL bench (tb/checks/sdd_invariants.sv, make check-invariants)

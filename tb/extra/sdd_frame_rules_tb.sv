@@ -1,12 +1,12 @@
 // Directed checks of sdd_top: joining under valid gaps or beside a short frame, hold-out after a lost lane,
-// STATUS at a commit
+// STATUS at a commit, and short frames or bursts of them right before a whole frame
 module sdd_frame_rules_tb;
 
   localparam int SET_FRAMES = 12;
   localparam int FRAME_LINES = 4 * 144;
   localparam int BLOCK_SYMBOLS = 144;
   localparam int BUS_WORDS = 128;
-  localparam int MAX_PLANS = 8;
+  localparam int MAX_PLANS = 12;
   localparam int NO_GAP = -1;
   localparam int LEAD_CYCLES = 40;
   localparam int STATUS_READS = 40;
@@ -18,7 +18,8 @@ module sdd_frame_rules_tb;
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_FRAMES_OUT = 8'h03;
   localparam logic [7:0] REG_FRAMES_DROPPED = 8'h04;
-  localparam logic [15:0] STATUS_IDLE = 16'h2000;
+  localparam logic [3:0] REVISION = 4'd3;
+  localparam logic [15:0] STATUS_IDLE = {REVISION, 12'h000};
 
   // Ports
   logic core_clk = 1'b0;
@@ -148,6 +149,7 @@ module sdd_frame_rules_tb;
                                input int length = BLOCK_SYMBOLS);
     int k;
     k = plans[lane];
+    if (k == MAX_PLANS) $fatal(1, "lane %0d: more than %0d frames planned", lane, MAX_PLANS);
     plan_start[lane][k] = start;
     plan_frame[lane][k] = vector_of(frame);
     plan_length[lane][k] = length;
@@ -446,7 +448,8 @@ module sdd_frame_rules_tb;
       ring_read(REG_STATUS, status);
       if (status[8:4] == 0) break;
     end
-    if (status !== STATUS_IDLE) fail($sformatf("STATUS %h after the default transfers", status));
+    // REVISION is left to status_commit
+    if (status[11:0] !== STATUS_IDLE[11:0]) fail($sformatf("STATUS %h after the default transfers", status));
   endtask
 
   int cases_run = 0;
@@ -636,10 +639,9 @@ module sdd_frame_rules_tb;
   endtask
 
   // One lane cuts frame 1 short and starts frame 2 at once, while the other lanes skip frame 1 and start
-  // frame 2 a few lane cycles after it. The short lane's two frame starts leave two young slots, and the
-  // others must join the older one, so frame 2 is lost with the short frame and the short lane's own
-  // frame 2 is dropped alone at its window's end. No lane is held out, because the opener of the second
-  // slot loses its alignment with the short frame.
+  // frame 2 a few lane cycles after it. The short lane gives its place in frame 1's slot to its frame 2,
+  // so the others join that slot and frame 2 leaves. The short frame counts as dropped, and no lane is
+  // held out.
   task automatic oldest_slot_case(input int lane, input int short_start, input int short_length, input int lag);
     int restart_at;
     int start;
@@ -660,10 +662,10 @@ module sdd_frame_rules_tb;
     end
     held_never = 4'hf;
     run_traffic(300.0);
-    expect_delivered(5'b11001);
+    expect_delivered(5'b11101);
     read_counts(frames_out, frames_dropped);
-    if (frames_out != 3 || frames_dropped != 2)
-      fail($sformatf("FRAMES_OUT %0d, FRAMES_DROPPED %0d, expected 3 and 2", frames_out, frames_dropped));
+    if (frames_out != 4 || frames_dropped != 1)
+      fail($sformatf("FRAMES_OUT %0d, FRAMES_DROPPED %0d, expected 4 and 1", frames_out, frames_dropped));
     if (last_status[3:0] != 0) fail($sformatf("STATUS %h at the end: HELD_OUT %h", last_status, last_status[3:0]));
     report_case($sformatf("oldest_slot lane %0d short at %0d for %0d symbols, others %0d later",
                           lane, short_start, short_length, lag), errors_before,
@@ -671,17 +673,95 @@ module sdd_frame_rules_tb;
                           frame_list(delivered), frames_out, frames_dropped, last_status[3:0]));
   endtask
 
-  // Frame 1 right behind frame 0 finds slot 0 still busy and takes slot 1, so the short lane's restart
-  // opens slot 2. Started 100 lane cycles later, frame 1 still takes slot 1, but frame 0 has left by the
-  // restart, which reopens slot 0 and puts the older slot above the newer one.
-  //
-  // The short frame has 28 symbols so that its first word, at block index 10, is bound before the restart
-  // reaches the sequencer. With fewer the restart drops its slot at once and leaves only one to join.
-  // The others follow 8 lane cycles behind the restart, after its slot has opened and well before its
-  // first word ends the short frame. Lags of 2 to 18 lane cycles give the same outcome in both cases.
+  // Frame 1 right behind frame 0 finds slot 0 still busy and takes slot 1. Started 100 lane cycles
+  // later, it takes slot 0, which frame 0 has left. The short frame has 28 symbols, so its first word has
+  // been written when the restart gives up its place.
   task automatic test_oldest_slot();
     oldest_slot_case(0, BLOCK_SYMBOLS, 28, 8);
     oldest_slot_case(3, BLOCK_SYMBOLS + 100, 28, 8);
+  endtask
+
+  // Short-frame cases: one frame every 576 lane cycles, and frame 2 of each lane led by short frames
+  // sent back to back with it from the lane's own lag on. The short frames take the spare frame
+  // numbers from 5 up, so that a word of theirs in a delivered frame makes it match no frame sent.
+  task automatic short_traffic(input int lengths [$], input int lags [4], input logic [3:0] short_lanes);
+    int start;
+    for (int l = 0; l < 4; l++) begin
+      for (int frame = 0; frame < 5; frame++) begin
+        start = LEAD_CYCLES + frame * HOLD_PERIOD;
+        if (frame == 2) begin
+          start = start + lags[l];
+          if (short_lanes[l]) begin
+            foreach (lengths[i]) begin
+              plan(l, start, 5 + i, NO_GAP, 0, NO_GAP, 0, lengths[i]);
+              start = start + lengths[i];
+            end
+          end
+        end
+        plan(l, start, frame);
+      end
+    end
+    checkpoint_cycle = LEAD_CYCLES + 3 * HOLD_PERIOD - 20;
+  endtask
+
+  // Every frame sent whole must leave, and the short ones are counted as dropped before frame 3
+  task automatic short_case(input string name, input int lengths [$], input int lags [4],
+                            input logic [3:0] short_lanes, input int dropped);
+    int errors_before;
+    int frames_out;
+    int frames_dropped;
+    errors_before = errors;
+    vector_base = (cases_run * 6) % SET_FRAMES;
+    restart();
+    short_traffic(lengths, lags, short_lanes);
+    held_never = 4'hf;
+    run_traffic(300.0);
+    if (checkpoint_dropped != dropped)
+      fail($sformatf("FRAMES_DROPPED %0d after frame 2, expected %0d", checkpoint_dropped, dropped));
+    expect_delivered(5'b11111);
+    read_counts(frames_out, frames_dropped);
+    if (frames_out != 5 || frames_dropped != dropped)
+      fail($sformatf("FRAMES_OUT %0d, FRAMES_DROPPED %0d, expected 5 and %0d", frames_out, frames_dropped, dropped));
+    if (last_status[3:0] != 0) fail($sformatf("STATUS %h at the end: HELD_OUT %h", last_status, last_status[3:0]));
+    report_case(name, errors_before, traffic_summary(frames_out, frames_dropped));
+  endtask
+
+  // A one-symbol frame never reaches block index 10, so its lane must give up its place in the slot
+  // and rejoin the same slot with the whole frame 2. The last case sends it on lane 0 alone.
+  task automatic test_short_one();
+    int lags [8] = '{0, 1, 2, 3, 5, 8, 16, 32};
+    foreach (lags[i]) begin
+      short_case($sformatf("short_one every lane one symbol before frame 2, lanes 1 to 3 +%0d", lags[i]),
+                 '{1}, '{0, lags[i], lags[i], lags[i]}, 4'hf, 1);
+    end
+    short_case("short_one lane 0 one symbol before frame 2, lanes 1 to 3 frame 2 only +3",
+               '{1}, '{0, 3, 3, 3}, 4'h1, 1);
+  endtask
+
+  // Short frames of 2 to 137 symbols, with lanes 1 to 3 behind by less or more than the short frame.
+  // From 11 symbols on a short frame has written words into its slot, and the whole frame 2 that
+  // follows gives up that place, takes the same slot again and writes over them. Where lanes 1 to 3
+  // start their short frames after lane 0's frame 2, they must still meet lane 0 in that slot.
+  task automatic test_short_long();
+    int pairs [27][2] = '{'{11, 12}, '{11, 32}, '{12, 32}, '{13, 14}, '{14, 23}, '{15, 32}, '{16, 17}, '{17, 25},
+                          '{18, 32}, '{19, 20}, '{20, 26}, '{21, 32}, '{22, 23}, '{23, 28}, '{24, 25}, '{24, 32},
+                          '{2, 1}, '{2, 32}, '{5, 3}, '{5, 32}, '{30, 10}, '{30, 32}, '{60, 20}, '{60, 32},
+                          '{100, 32}, '{137, 5}, '{137, 32}};
+    foreach (pairs[p]) begin
+      short_case($sformatf("short_long every lane %0d symbols before frame 2, lanes 1 to 3 +%0d",
+                           pairs[p][0], pairs[p][1]),
+                 '{pairs[p][0]}, '{0, pairs[p][1], pairs[p][1], pairs[p][1]}, 4'hf, 1);
+    end
+  endtask
+
+  // Bursts of short frames, lanes together or skewed
+  task automatic test_short_burst();
+    short_case("short_burst every lane 12, 1, 1 and 1 symbols before frame 2, lanes together",
+               '{12, 1, 1, 1}, '{0, 0, 0, 0}, 4'hf, 4);
+    short_case("short_burst every lane 12, 1, 1 and 1 symbols before frame 2, lane l +8*l",
+               '{12, 1, 1, 1}, '{0, 8, 16, 24}, 4'hf, 4);
+    short_case("short_burst every lane 30, 1, 1 and 1 symbols before frame 2, lanes together",
+               '{30, 1, 1, 1}, '{0, 0, 0, 0}, 4'hf, 4);
   endtask
 
   // A COMMIT write with the ring idle, then STATUS read in every following ring cycle. The first
@@ -723,7 +803,7 @@ module sdd_frame_rules_tb;
       clear_at = -1;
       for (int i = 1; i <= STATUS_READS; i++) begin
         status = ring_responses[i][15:0];
-        if (status[15:12] !== 4'd2 || status[9] !== 1'b0 || status[3:0] !== 4'h0) begin
+        if (status[15:12] !== REVISION || status[9] !== 1'b0 || status[3:0] !== 4'h0) begin
           fail($sformatf("STATUS %h, %0d cycles after the COMMIT write", status, i));
           break;
         end
@@ -772,6 +852,9 @@ module sdd_frame_rules_tb;
       "gap_holdout": test_gap_holdout();
       "status_commit": test_status_commit();
       "oldest_slot": test_oldest_slot();
+      "short_one": test_short_one();
+      "short_long": test_short_long();
+      "short_burst": test_short_burst();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("test %s: %0d of %0d cases failed by %0.1f ns", test_name, cases_failed, cases_run, $realtime);
@@ -785,7 +868,7 @@ module sdd_frame_rules_tb;
   end
 
   initial begin
-    #(60000.0);
+    #(120000.0);
     $display("BENCH FAIL: watchdog");
     $fatal(1, "watchdog: the run did not finish in time");
   end

@@ -1,4 +1,4 @@
-// Directed checks of sdd_top beside the main testbench: a frame that needs the fourth frame slot
+// Directed checks of sdd_top beside the main testbench: a short frame on one lane while three slots are busy
 module sdd_survivor_tb;
 
   localparam int SET_FRAMES = 12;
@@ -259,17 +259,16 @@ module sdd_survivor_tb;
     // Interface, LLR bus: whole frames only
     if (frames_seen != count || word_index != 0)
       fail($sformatf("%0d frames and %0d words delivered, expected %0d frames", frames_seen, word_index, count));
-    // Interface, Register ring: a frame counts as dropped once for each slot dropped
+    // Interface, Register ring: the short frame counts as dropped once
     expect_register(REG_FRAMES_OUT, 16'h00ff, 16'(count), "FRAMES_OUT");
     expect_register(REG_FRAMES_DROPPED, 16'h00ff, 16'(dropped), "FRAMES_DROPPED");
   endtask
 
-  // The fourth slot opens only while the other three are busy, which normal traffic never does.
   // Lane 3 trails by 47 lane cycles (inside the window) and frames end after their 128th word, at
-  // 138 symbols, so frame 0 is still being read while frame 1 waits for lane 3. Lane 0 then sends
-  // a short frame of 11 symbols, whose one word opens the third slot, and its next frame start
-  // drops that slot and opens the fourth, about two core cycles before the first slot is free.
-  // Lanes 1 to 3 join it 3 and 47 lane cycles later, so the whole join window is needed.
+  // 138 symbols, so frame 0 is still being read while frame 1 waits for lane 3. Lane 0 then sends a
+  // short frame of 11 symbols, whose one word opens the third slot, and its whole frame 2, which gives
+  // up that place and takes the slot again. Lanes 1 to 3 join it 3 and 47 lane cycles after that
+  // restart, so the slot's window must start again from it.
   task automatic test_slots();
     for (int l = 0; l < 4; l++) begin
       plan(l, l == 3 ? 47 : 0, 0, 138);
