@@ -591,6 +591,93 @@ passes on release 2.1's.
      - The take shows in ``TRANSFER``, and the read answers 0x20F0.
      - ``+test=status_commit``
 
+Faults of release 2.1
+=====================
+
+Release 2.1 lost a whole frame after frames that ended early, and its die read
+the same ``REVISION`` as release 2.0's. Release 2.2 mends both in the RTL, the
+reference model and the specification. Each run of the directed bench named
+here fails on release 2.1's RTL and passes on release 2.2's, and the model's
+tests in ``ShortFrameTest`` fail on release 2.1's model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Every lane sends a frame of one valid symbol and then its whole frame,
+       lanes 1 to 3 behind lane 0 by 1 to 32 lane cycles. Lane 0's whole
+       frame start dropped the one-symbol frame's slot and opened another,
+       the one-symbol frames of lanes 1 to 3 joined that one, and their own
+       whole frame starts dropped it with lane 0's whole frame.
+     - A short frame no longer drops its slot. At the lane's next frame
+       start it gives up its place, and the next frame normally takes the
+       same slot again.
+     - ``sdd_frame_rules_tb`` ``+test=short_one``, the model's
+       ``test_one_symbol_frames_give_up_places``
+   * - S2
+     - serious
+     - The same with short frames of 11 to 19 valid symbols, and with lanes 1
+       to 3 behind by more than the short frame's length. The slot was
+       dropped at the next frame start or at the next frame-start word,
+       before lanes 1 to 3 had joined it, and their short frames took the
+       next slot. Release 2.0 lost these frames too.
+     - The lane interface steps a whole count at block index 137, so every
+       short frame gives up its place at the next frame start, however long
+       it was. The slot's window starts again when its first lane moves on,
+       so the lanes that follow rejoin within 32 lane cycles of it.
+     - ``+test=short_long`` (short frames of 2 to 137 symbols, skews below
+       and above their length), the model's
+       ``test_short_frames_keep_their_slot``
+   * - S3
+     - serious
+     - Every lane sends 12 valid symbols, three frames of one symbol and a
+       whole frame. The whole frame's 2-bit count equalled the first
+       frame's while that frame's first word was still on its way, so the
+       word bound to the whole frame's slot, which was then dropped as
+       short.
+     - The FIFO carries no tag. A first count at block index 10 moves the
+       reservation to a pending slot, which the next first word takes, and
+       that word always comes before the lane's next first count.
+     - ``+test=short_burst``, the model's
+       ``test_burst_counts_every_short_frame``, and the bound assertion
+       that a first-count step never meets a frame-start word
+       (``make check-invariants``)
+   * - S4
+     - moderate
+     - Release 2.1's die read ``REVISION`` 2 like release 2.0's, although
+       its masks and scan chains 16 to 20 differ, so a test program that
+       chooses by ``REVISION`` shifted release 2.0's chain lengths.
+     - Release 2.2's die reads 3.
+     - the register map after reset in the main bench, ``+test=status_commit``
+   * - S5
+     - serious
+     - A first form of the mend kept a slot dropped for a short frame open
+       to joins until its window ended. Lane 0 sends a short frame of 11
+       symbols and its whole frame, and lanes 1 to 3 start only a whole
+       frame 3 and 47 lane cycles after lane 0's whole frame start (the
+       case of ``sdd_survivor_tb``). Lanes 1 and 2 joined the dropped slot,
+       and the frame was lost.
+     - Short frames give up their places instead, as in S2, so lane 0's
+       whole frame takes the slot again and lanes 1 to 3 join it there.
+     - ``sdd_survivor_tb`` ``+test=slots``
+   * - S6
+     - moderate
+     - While a lane gives up places, the window of its slot keeps starting
+       again, so a lane that sends short frames without end keeps one slot
+       young and lets other lanes join it later than 49 lane cycles after
+       their own frame starts. The per-lane counts of places have 3 bits.
+     - No fix. It needs a lane to break the frame rules over and over, and
+       the frames it costs are counted. The specification states both
+       limits.
+     - the specification's Frame sequencing section
+
 Known limit
 ===========
 
