@@ -214,9 +214,12 @@ statement of the interface that no bank is written after the first edge of a
 core reset is therefore not checked by the bench, which sees only the ports.
 It was seen in a probe of the sixteen banks' write enables over all twelve
 runs, with and without that fault. The
-sequencer's fourth slot is never opened either. It opens only while the other
-three are in use, and with frames of 144 symbols whose starts meet in the join
-window at most two are in use when a frame opens a slot. Runs are kept short
+sequencer's fourth slot is never opened either, by this bench or by the
+directed ones. It opens only while the other three are in use, and with frames
+of 144 symbols whose starts meet in the join window at most two are in use
+when a frame opens a slot. Since short frames give up their places instead of
+dropping slots, no stimulus that keeps the frame rules was found that opens
+it. Runs are kept short
 (about 10 s of Verilator time in all), so a random run covers 22 frames and
 seeds are fixed. Scan, clock gating in ``shift`` and the netlist's behaviour
 are covered by the sign-off checks and their own scripts.
@@ -362,22 +365,27 @@ Directed bench
 A second testbench, ``tb/extra/sdd_survivor_tb.sv``, drives the same top at its
 ports for a case that steady traffic never reaches, and sign-off counts it in
 the coverage and mutant checks but not at a release. Its one run,
-``+test=slots``, needs the fourth frame slot, which opens only while the other
-three are busy. Lane 3 trails the other lanes by 47 lane cycles and the frames
-end after their 128th word, at 138 symbols, so the first frame is still being
-read while lane 3 writes the second. Lane 0 then sends a short frame of 11
-symbols, whose one word takes the third slot, and its next frame start drops
-that slot and opens the fourth, which lane 3 joins 47 lane cycles later. The
-run compares the three frames bit-exactly with the nominal vectors and expects
-``FRAMES_OUT`` 3, ``FRAMES_DROPPED`` 1 and no lane held out.
+``+test=slots``, keeps three slots busy. Lane 3 trails the other lanes by 47
+lane cycles and the frames end after their 128th word, at 138 symbols, so the
+first frame is still being read while lane 3 writes the second. Lane 0 then
+sends a short frame of 11 symbols, whose one word takes the third slot, and
+its whole frame 2, which gives up that place and takes the slot again. Lanes 1
+and 2 start frame 2 3 lane cycles after lane 0's restart and lane 3 47, so
+the slot's window must start again from the restart. The run compares the
+three frames bit-exactly with the nominal vectors and expects ``FRAMES_OUT``
+3, ``FRAMES_DROPPED`` 1 and no lane held out. Up to release 2.1 the restart
+opened the fourth slot. Now no run opens it (see What is not covered).
 
-A third testbench, ``tb/extra/sdd_frame_rules_tb.sv``, holds six runs on the
-join window, the slots and the hold-out rules, each case from a full reset. Every delivered
-frame is compared whole with a nominal vector frame, each case uses other
-vector frames than the one before it, and ``STATUS`` is read throughout the
-traffic. The five runs of the three faults of release 2.0 (*Balakar-SDD
-design review*, F1 to F3) fail on release 2.0's RTL and pass on release
-2.1's, and ``oldest_slot`` answers a surviving mutant.
+A third testbench, ``tb/extra/sdd_frame_rules_tb.sv``, holds nine runs on the
+join window, the slots, short frames and the hold-out rules, each case from a
+full reset. Every delivered frame is compared whole with a nominal vector
+frame, each case uses other vector frames than the one before it, short
+frames take spare vector frames so that a word of theirs in a delivered frame
+shows, and ``STATUS`` is read throughout the traffic. The five runs of the
+three faults of release 2.0 (*Balakar-SDD design review*, F1 to F3) fail on
+release 2.0's RTL and pass on release 2.1's. The three short-frame runs (S1
+to S3) fail on release 2.1's RTL and pass on release 2.2's, and
+``status_commit`` also checks ``REVISION`` 3 (S4).
 
 .. list-table::
    :header-rows: 1
@@ -412,14 +420,33 @@ design review*, F1 to F3) fail on release 2.0's RTL and pass on release
      - with the ring idle, a ``COMMIT`` write and 40 ``STATUS`` reads back to
        back, twice
      - the read after the write shows ``TRANSFER`` 0xF, bits 8 to 4 never
-       clear before the transfers end, then 0x2000
+       clear before the transfers end, then 0x3000
    * - ``+test=oldest_slot``
      - one lane cuts frame 1 short after 28 symbols and starts frame 2 at
-       once, and the others start frame 2 eight lane cycles later, so two
-       slots are open and young together. Lane 0 in one case and lane 3 in
-       the other, so that the older slot has the lower index once and the
-       higher once
-     - frames 0, 3 and 4 out, ``FRAMES_DROPPED`` 2, no lane held out
+       once, and the others skip frame 1 and start frame 2 eight lane cycles
+       later. Lane 0 in one case and lane 3 in the other, so that the short
+       frame's slot is slot 1 once and slot 0 once
+     - the short lane's frame 2 takes its place in the short frame's slot
+       and the others join it: frames 0, 2, 3 and 4 out, ``FRAMES_DROPPED``
+       1, no lane held out. Release 2.1 lost frame 2 here (frames 0, 3 and 4
+       out, ``FRAMES_DROPPED`` 2)
+   * - ``+test=short_one``
+     - frames every 576 lane cycles. Before frame 2 every lane sends a frame
+       of one valid symbol, lanes 1 to 3 behind lane 0 by 0, 1, 2, 3, 5, 8,
+       16 or 32 lane cycles, and once lane 0 alone, lanes 1 to 3 3 lane
+       cycles behind
+     - frames 0 to 4 out, ``FRAMES_DROPPED`` 1 before frame 3 and at the
+       end, no lane ever held out
+   * - ``+test=short_long``
+     - the same with short frames of 2 to 137 valid symbols (every length
+       from 11 to 24, and 2, 5, 30, 60, 100 and 137), lanes 1 to 3 behind by
+       less and by more than the short frame's length, up to 32
+     - the same
+   * - ``+test=short_burst``
+     - every lane sends 12, 1, 1 and 1 valid symbols before frame 2, lanes
+       together and lane *l* 8*l* lane cycles behind, and 30, 1, 1 and 1
+       with lanes together
+     - frames 0 to 4 out, ``FRAMES_DROPPED`` 4, no lane ever held out
 
 Invariants
 ==========
@@ -446,11 +473,14 @@ bench with them and runs all twelve of its runs, and CI runs it.
        Caught in ``+test=resets`` with ``+reset=core``, ``rejoin`` and
        ``holdout`` and in ``+test=erase``
    * - ``sdd_frame_seq``
-     - a lane's writer and reservation point at exactly the open slots that
-       it joined and has not finished, one each at most, and the slot being
-       read is READING
+     - a lane's writer, pending slot and reservation point at exactly the
+       open slots that it joined and has not finished, one each at most, a
+       first-count step never comes in the cycle of a frame-start word, and
+       the slot being read is READING
      - ``sequencer_writer_kept``: a writer is kept when its slot is dropped.
-       Caught in six runs
+       Caught in six runs. ``first_count_late``: the first count steps at
+       block index 18, near the first word. Caught in ``+test=random`` with
+       ``+seed=2``
    * - ``sdd_write_xbar``
      - no bank is written and read at one address in one cycle
      - ``xbar_read_slot``: reads address the slot being written. Caught in

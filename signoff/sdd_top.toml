@@ -153,3 +153,8 @@ says = "reserves"
 patch = "tests/faults/xbar_read_slot.patch"
 command = "make check-invariants"
 says = "is written and read at address"
+
+[[fault]]
+patch = "tests/faults/first_count_late.patch"
+command = "make check-invariants"
+says = "first-count step and frame-start word in one cycle"
