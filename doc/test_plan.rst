@@ -376,7 +376,7 @@ three frames bit-exactly with the nominal vectors and expects ``FRAMES_OUT``
 3, ``FRAMES_DROPPED`` 1 and no lane held out. Up to release 2.1 the restart
 opened the fourth slot. Now no run opens it (see What is not covered).
 
-A third testbench, ``tb/extra/sdd_frame_rules_tb.sv``, holds nine runs on the
+A third testbench, ``tb/extra/sdd_frame_rules_tb.sv``, holds ten runs on the
 join window, the slots, short frames and the hold-out rules, each case from a
 full reset. Every delivered frame is compared whole with a nominal vector
 frame, each case uses other vector frames than the one before it, short
@@ -447,6 +447,12 @@ to S3) fail on release 2.1's RTL and pass on release 2.2's, and
        together and lane *l* 8*l* lane cycles behind, and 30, 1, 1 and 1
        with lanes together
      - frames 0 to 4 out, ``FRAMES_DROPPED`` 4, no lane ever held out
+   * - ``+test=short_rotation``
+     - frames back to back, and before each of frames 2, 3 and 4 a frame of
+       one valid symbol on every lane, lanes 1 to 3 behind lane 0 by 32, 16
+       or 3 lane cycles. At 32 three slots are in use, so the short frames
+       meet slots 2, 0 and 1 in turn
+     - frames 0 to 6 out, ``FRAMES_DROPPED`` 3, no lane ever held out
 
 Invariants
 ==========

@@ -764,6 +764,47 @@ module sdd_frame_rules_tb;
                '{30, 1, 1, 1}, '{0, 0, 0, 0}, 4'hf, 4);
   endtask
 
+  // Frames back to back, each of frames 2 to 4 led by a one-symbol frame on every lane. With lanes 1
+  // to 3 32 lane cycles behind, three slots are in use, so the short frames meet slots 0, 1 and 2 in
+  // turn, and lanes 1 to 3 give up their places after lane 0 in each.
+  task automatic short_rotation_case(input int lag);
+    int start;
+    int errors_before;
+    int frames_out;
+    int frames_dropped;
+    errors_before = errors;
+    vector_base = (cases_run * 6) % SET_FRAMES;
+    restart();
+    for (int l = 0; l < 4; l++) begin
+      start = LEAD_CYCLES + (l == 0 ? 0 : lag);
+      for (int frame = 0; frame < 7; frame++) begin
+        if (frame >= 2 && frame <= 4) begin
+          plan(l, start, frame + 5, NO_GAP, 0, NO_GAP, 0, 1);
+          start++;
+        end
+        plan(l, start, frame);
+        start = start + BLOCK_SYMBOLS;
+      end
+    end
+    held_never = 4'hf;
+    run_traffic(300.0);
+    expect_delivered(10'b0001111111);
+    read_counts(frames_out, frames_dropped);
+    if (frames_out != 7 || frames_dropped != 3)
+      fail($sformatf("FRAMES_OUT %0d, FRAMES_DROPPED %0d, expected 7 and 3", frames_out, frames_dropped));
+    if (last_status[3:0] != 0) fail($sformatf("STATUS %h at the end: HELD_OUT %h", last_status, last_status[3:0]));
+    report_case($sformatf("short_rotation frames back to back, one-symbol frames before frames 2 to 4, lanes 1 to 3 +%0d",
+                          lag), errors_before,
+                $sformatf("frames out%s, FRAMES_OUT %0d, FRAMES_DROPPED %0d, HELD_OUT %h",
+                          frame_list(delivered), frames_out, frames_dropped, last_status[3:0]));
+  endtask
+
+  task automatic test_short_rotation();
+    short_rotation_case(32);
+    short_rotation_case(16);
+    short_rotation_case(3);
+  endtask
+
   // A COMMIT write with the ring idle, then STATUS read in every following ring cycle. The first
   // read falls in the cycle that takes the commit and must show the four transfers already queued.
   task automatic test_status_commit();
@@ -855,6 +896,7 @@ module sdd_frame_rules_tb;
       "short_one": test_short_one();
       "short_long": test_short_long();
       "short_burst": test_short_burst();
+      "short_rotation": test_short_rotation();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("test %s: %0d of %0d cases failed by %0.1f ns", test_name, cases_failed, cases_run, $realtime);
