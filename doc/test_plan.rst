@@ -224,9 +224,12 @@ it. Runs are kept short
 seeds are fixed. Scan, clock gating in ``shift`` and the netlist's behaviour
 are covered by the sign-off checks and their own scripts.
 
-Five mutants of sign-off's draw survive every bench, and none changes a
-port in any run. Each was planted by hand and its port traces, bank write
-enables and lane words compared with the clean RTL's over all runs.
+Eight mutants of sign-off's draw survive every bench. Five of them were
+survivors before release 2.2 under other numbers, and each of those was
+planted by hand and its port traces, bank write enables and lane words
+compared with the clean RTL's over all runs. The other three were placed by
+reading the mutated netlist of the mutant check, and were run against
+``+test=short_rotation``, which they also pass.
 
 .. list-table::
    :header-rows: 1
@@ -234,23 +237,38 @@ enables and lane words compared with the clean RTL's over all runs.
 
    * - Mutant
      - Why no port shows it
-   * - 26
+   * - 23
+     - Slot 3's ``young`` flag falls in the cycle after the slot opens. No
+       run opens slot 3 (see above).
+   * - 27
      - The sequencer's write command is not cleared at the first edge of a
        core reset, as described above.
-   * - 27
+   * - 28
      - A gap bit of an engine is forced inside ``(gap >> 3) > 7``, which
        depends only on the gap's two top bits.
+   * - 92
+     - Slot 1's age order is set as if it opened in every cycle, so it
+       always counts as the youngest. The order decides only between two
+       young open slots or two FULL slots at once. No run has either: a
+       frame start that finds a young slot it has not joined joins it, and
+       one whose own short frame's slot is young takes that slot again, so
+       one slot is young at a time, and the read of a slot ends before the
+       next slot is FULL.
    * - 94
      - Bit 6 of a lane interface's symbol count is forced only while the lane
-       is not counting, when the count is 0 or at least 144, and both of its
-       reads (``< 144`` and ``== 10``) answer the same. A proof of the lane
-       interface against the mutant from a zero start shows every output
-       equal.
+       is not counting, when the count is 0 or at least 144, and its reads
+       (``< 144``, ``== 10`` and ``== 137``) answer the same. A proof of the
+       lane interface against the mutant from a zero start showed every
+       output equal on release 2.1's lane interface, and was not repeated.
    * - 96
      - ``llr_valid`` of lane 3's engine 7 is held at 0. Only engine 0's flags
        are read, and this one feeds only the engine's own clock gate, whose
        lost edge changes its LLRs in a cycle that the FIFO does not store.
-   * - 106
+   * - 104
+     - In slot 3, one lane's count of given-up places always equals the
+       slot's largest, so each of its rejoins would count a short frame and
+       restart the window. No run opens slot 3.
+   * - 108
      - ``bm_emit`` of lane 3's engine 6 is stuck at 1, which keeps the
        engine's clock gate open. Every register behind it is reloaded while
        the gate is open anyway, or read only with the lane's ``llr_valid``.
