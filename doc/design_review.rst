@@ -668,15 +668,23 @@ tests in ``ShortFrameTest`` fail on release 2.1's model.
        whole frame takes the slot again and lanes 1 to 3 join it there.
      - ``sdd_survivor_tb`` ``+test=slots``
    * - S6
-     - moderate
-     - While a lane gives up places, the window of its slot keeps starting
-       again, so a lane that sends short frames without end keeps one slot
-       young and lets other lanes join it later than 49 lane cycles after
-       their own frame starts. The per-lane counts of places have 3 bits.
-     - No fix. It needs a lane to break the frame rules over and over, and
-       the frames it costs are counted. The specification states both
-       limits.
-     - the specification's Frame sequencing section
+     - serious
+     - The window of a slot starts again when its first lane moves on to the
+       next frame. Lanes 0 and 2 start frame 1 in lane cycle 139, lane 1
+       sends a short frame of 45 symbols then and its whole frame at 184,
+       and lane 3, already late, starts frame 1 at 219: it joins, 80 lane
+       cycles after lanes 0 and 2, and the frame leaves. A lane that sends
+       several short frames the others do not send can likewise have its
+       last frame join the others' frames far more than 51 lane cycles
+       apart, so a frame can leave with one lane's part taken from another
+       input frame. The per-lane counts of places have 3 bits.
+     - Not fixed in this release. Telling these cases apart from the same
+       short frames sent on every lane at a skew needs a window for each
+       generation of a slot. Every case needs a lane outside the 32-cycle
+       rule or short frames on one lane alone; the interface states the
+       limit.
+     - not covered by a test; found by a search of the reference model and
+       seen in RTL simulation
 
 Known limit
 ===========

@@ -397,8 +397,12 @@ and before the next frame start are discarded and counted in ``DISCARDN``.
 
 The four lanes' frame starts of one frame must reach their ports within 32 lane
 cycles of each other. They always join one frame up to 47 lane cycles apart,
-and never at 51 or more. A frame whose lanes do not all join is dropped and
-counted in ``FRAMES_DROPPED``.
+and never at 51 or more while no lane sends a short frame in between. A short
+frame moves its slot on to the next frame and times the join window again
+from its lane's next frame start, so a lane that is already more than 32 lane
+cycles late, or that sends short frames the other lanes do not send, can then
+join frame starts 51 or more lane cycles from the others'. A frame whose
+lanes do not all join is dropped and counted in ``FRAMES_DROPPED``.
 
 
 LLR bus

@@ -219,7 +219,7 @@ directed ones. It opens only while the other three are in use, and with frames
 of 144 symbols whose starts meet in the join window at most two are in use
 when a frame opens a slot. Since short frames give up their places instead of
 dropping slots, no stimulus that keeps the frame rules was found that opens
-it. Runs are kept short
+it (see mutant 23 below). Runs are kept short
 (about 10 s of Verilator time in all), so a random run covers 22 frames and
 seeds are fixed. Scan, clock gating in ``shift`` and the netlist's behaviour
 are covered by the sign-off checks and their own scripts.
@@ -239,7 +239,10 @@ reading the mutated netlist of the mutant check, and were run against
      - Why no port shows it
    * - 23
      - Slot 3's ``young`` flag falls in the cycle after the slot opens. No
-       run opens slot 3 (see above).
+       run opens slot 3 (see above). A search of the reference model over
+       12,000 stimuli within the port rules never opened it, and the one
+       stimulus found that does breaks the 32-cycle rule and depends on the
+       clock phases, so it was not kept as a run.
    * - 27
      - The sequencer's write command is not cleared at the first edge of a
        core reset, as described above.
