@@ -77,6 +77,12 @@ numbers them.
        of the repaired top, and the release run of release 2.1: its layouts
        built from commit 5c93f28, sign-off with the release bars under both
        grades, and the target checks
+   * - 23
+     - *Release 2.2: short frames and REVISION*
+     - the cause and fix of release 2.1's loss of whole frames after short
+       ones, the first layouts of the mended top, and the release run of
+       release 2.2: its layouts built from commit 8a52108, sign-off with the
+       release bars under both grades, and the target checks
 
 These notes describe release 1.4: release 1.3's top, whose sources hold
 lane erasure, with ECO 2 on its metal layers (see `The top after ECO 2
@@ -86,15 +92,16 @@ passed on both tops, so release 1.4 is signed off. Figures of release 1.3's
 layouts come from run 17, whose DEFs run 18 built again. The top keeps the
 ports, pins and outline of release 1.2 (run 14).
 
-Release 2.1, one die that serves both speed grades, is signed off since
-run 22, the release run of commit 5c93f28, and is the release to integrate
-in a new chip. It is release 2.0 with three faults of the frame sequencer
-and the ring status mended and the top laid out again. `Release 2.0 and the
-two speed grades`_ gives what release 2.0 changed for the chip, with
-release 2.0's figures (run 21), and `Release 2.1: the sequencer and ring
-repairs`_ what release 2.1 changes, with its figures. ``make views`` on
-commit 5c93f28 writes release 2.1's views, and on commit fc2b345 release
-2.0's. The other sections hold for both releases where they
+Release 2.2, one die that serves both speed grades, is signed off since
+run 23, the release run of commit 8a52108, and is the release to integrate
+in a new chip. It is release 2.1 with the sequencer's handling of short
+frames mended, ``REVISION`` 3 and the top laid out again. `Release 2.0 and
+the two speed grades`_ gives what release 2.0 changed for the chip, with
+release 2.0's figures (run 21), `Release 2.1: the sequencer and ring
+repairs`_ what release 2.1 changed, and `Release 2.2: short frames and
+REVISION`_ what release 2.2 changes, each with its figures. ``make views``
+on commit 8a52108 writes release 2.2's views, on commit 5c93f28 release
+2.1's and on commit fc2b345 release 2.0's. The other sections hold for both releases where they
 describe the boundary, supplies, ports and test, and give release 1.4's
 figures where they name runs 17 and 18; release 1.4's views are written on
 its commit 8e3d77a.
@@ -1138,7 +1145,9 @@ test, and nothing on the die records it. ``STATUS`` [15:12] ``REVISION``
 reads 2 on this die, 1 on release 1.4's and 0 up to release 1.3
 (*Balakar-SDD interface*, Register ring). ``ID`` reads 0x5DD0 on all of
 them, so the chip's test program and firmware tell release 2.0 from
-release 1.4 by ``REVISION``. Every mask differs from release 1.4's.
+release 1.4 by ``REVISION``. Every mask differs from release 1.4's. Release
+2.1's die reads 2 as well, and release 2.2's reads 3 (see `Release 2.2:
+short frames and REVISION`_).
 
 Boundary
 --------
@@ -1492,6 +1501,125 @@ its input registers. The routed bank clock stage made no edit. The top
 holds 63 hold buffers (0.18% of its logic area) and no SLVT cell.
 
 
+Release 2.2: short frames and REVISION
+======================================
+
+Release 2.2 is release 2.1 with the sequencer's handling of short frames
+mended and ``REVISION`` set to 3 (*Balakar-SDD design review*, S1 to S4).
+The partition's RTL does not change, and its layout is release 2.0's, built
+again byte for byte (DEF 273888110d60). The top is laid out again from its
+new RTL with the same floorplan, boundary, supplies, clock plan and routed
+bank clock stage, and is signed off at both grades by its release run
+(run 23).
+
+What the chip sees
+------------------
+
+The ports, pins, outline, supplies, clocks, port budgets and constraints are
+release 2.1's, and `Boundary`_ holds. Two behaviours change at the ports.
+
+* A frame that ends early costs only itself. The lane's next frame takes its
+  place in its slot, so when the four lanes send the same frames the whole
+  frame after any number of short ones leaves at every skew up to 32 lane
+  cycles, and each short frame counts once in ``FRAMES_DROPPED``. Release
+  2.1 lost that whole frame whenever lanes 1 to 3 trailed lane 0, and
+  release 2.0 lost it with short frames of 11 to 19 symbols.
+* ``STATUS`` [15:12] ``REVISION`` reads 3, so the chip's test program tells
+  release 2.2's die from release 2.1's and 2.0's, which both read 2.
+
+A short frame on one lane alone, with a lane more than 32 lane cycles late,
+can now let frame starts 51 or more lane cycles apart join (*Balakar-SDD
+interface*, Lane ports). Inputs within the lane rules are not affected.
+
+Scan chains of release 2.2
+--------------------------
+
+Every chain keeps its port, clock and polarity, and the partitions' chains
+are release 2.0's. The top's lane-domain chains lose the first words' tags
+and the FIFOs' two bits a row, and gain the first-word and whole-frame
+counts. The core chain gains their synchronizers, the pending slots and the
+slots' counts of given-up places. The chip's scan patterns for chains 16 to
+20 must be made again. Run 23's scan shift check saw the first bit of every
+chain after exactly its length, with the polarity given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length, release 2.1 / 2.2
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 15, in the partitions
+     - ``lane_clk0`` to ``lane_clk3``
+     - 869 or 870, unchanged
+     - as in release 2.0
+   * - 16 to 19, the top's part of lane 0 to 3's domain
+     - ``lane_clk0`` to ``lane_clk3``
+     - 814 / 800 each
+     - not inverted
+   * - 20, the core domain
+     - ``core_clk``
+     - 1,817 / 1,913
+     - inverted
+   * - 21, the ring domain
+     - ``ring_clk``
+     - 362 / 362
+     - not inverted
+
+Figures of release 2.2
+----------------------
+
+The figures come from run 23, one clean ``make signoff`` of commit 8a52108
+with the release bars: the top's DEF with SHA-256 9ceeefc66ce2 on the
+partition's DEF 273888110d60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off (run 23)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Workload power (mW)
+     - Static drop
+   * - ``sdd_lane``
+     - PASS
+     - +100.7
+     - +11.9
+     - 15.88
+     - 0.242%
+   * - ``sdd_lane_grade2``
+     - PASS
+     - +42.7
+     - +11.9
+     - 16.76
+     - 0.255%
+   * - ``sdd_top``
+     - PASS
+     - +71.4
+     - +9.5
+     - 189.03 (goal 189.2)
+     - 1.245%
+   * - ``sdd_top_grade2``
+     - PASS
+     - +19.4
+     - +9.5
+     - 199.91 (goal 200.7)
+     - 1.318%
+
+Both levels together drop 1.464% on VDD at grade 1 and 1.549% at grade 2.
+Timed flat, the top has +64.8 ps of setup slack at SS at grade 1 and
++12.8 ps at grade 2, from a slot's joined lanes to another slot's state,
+and +10.4 ps of hold slack at FF. The core clock reaches its latest sink
+after 331.6 ps at SS with a skew of 6.6 ps, and the lane clocks after 398.2
+to 426.8 ps with skews of 14.9 to 32.8 ps. The bank clocks lead the core
+clock's registers by 90.3 ps at SS as a group, and each pin by at least
+31.9 ps at FF after derates (lane 0's banks; lanes 1 to 3 at 42.2, 37.7 and
+40.3 ps), and each macro stands within 5.1 ps of its input registers. The
+routed bank clock stage made no edit. The top holds 92 hold buffers (0.22%
+of its logic area) and no SLVT cell.
+
+
 What rests on the SRAM model
 ============================
 
@@ -1551,3 +1679,11 @@ grade 1's clocks and 81.5 mW at grade 2's (run 22). Lane 0's banks
 lead by 32.7 ps at FF, 2.7 ps over the bound, and the top's flat setup at
 grade 2 is +16.8 ps, on the sequencer's reservation paths (see `Figures of
 release 2.1`_). ``REVISION`` reads 2 as on release 2.0's die.
+
+Release 2.2 keeps the power aim open: its top draws 77.5 mW of its own at
+grade 1's clocks and 81.7 mW at grade 2's (run 23). Lane 0's banks lead by
+31.9 ps at FF, 1.9 ps over the bound, and the top's flat setup at grade 2 is
++12.8 ps, inside the sequencer (see `Figures of release 2.2`_). A short
+frame on one lane alone, with another lane outside the 32-cycle rule, can
+let frame starts 51 or more lane cycles apart join (*Balakar-SDD design
+review*, S6).

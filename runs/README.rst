@@ -58,4 +58,10 @@ Run  Stage reached             WNS        TNS  Hold  Overflow  DRC      Area um2
 22   release PASS (grade 2)    +42.7      0    11.9  0         0 / 0    4,090.4
 22   release PASS (sdd_top)    +78.9      0    10.0  0         0 / 0    3,382.2
 22   release PASS (grade 2)    +26.9      0    10.0  0         0 / 0    3,382.2
+23   sign-off (sdd_top)        +71.4      0    9.5   0         0 / 0    3,453.1
+23   sign-off (grade 2)        +19.4      0    9.5   0         0 / 0    3,453.1
+23   release PASS (sdd_lane)   +100.7     0    11.9  0         0 / 0    4,090.4
+23   release PASS (grade 2)    +42.7      0    11.9  0         0 / 0    4,090.4
+23   release PASS (sdd_top)    +71.4      0    9.5   0         0 / 0    3,453.1
+23   release PASS (grade 2)    +19.4      0    9.5   0         0 / 0    3,453.1
 ===  ========================  =========  ===  ====  ========  =======  =========
