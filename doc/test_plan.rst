@@ -188,8 +188,8 @@ Ring address error and revision
 -------------------------------
 
 ``ADDRESS_ERROR`` (added by ECO 2 in release 1.4) and ``REVISION`` are
-checked in every ``STATUS`` response of every run: ``REVISION`` must read 2,
-the die of releases 2.0 and 2.1, and the flag must match the bench's own copy, which
+checked in every ``STATUS`` response of every run: ``REVISION`` must read 3,
+the die of release 2.2, and the flag must match the bench's own copy, which
 follows the requests that the node executes. ``+test=config`` sets the flag
 by reads and by writes to 0x0A to 0x0F, 0x20, 0x21, 0x40, 0x80, 0xC4 and 0xFF
 one by one, each cleared by ``CONTROL`` [2] before the next; shows that no
@@ -199,8 +199,10 @@ unmapped access answered with 0; clears it by ``CLEAR_ERROR`` and by a ring
 reset with an unmapped request at the first edge taken after it; and shows
 that writes of 0 and of other ``CONTROL`` values leave it. ``+test=resets
 +reset=ring`` carries the flag across a ring reset, and the directed bench
-reads ``STATUS`` as 0x2000 after its default transfers. On release 1.3's RTL
-every run fails (``REVISION`` 0), and on release 1.4's as well (1).
+of the fourth slot reads ``STATUS`` as 0x3000 after its default transfers. On
+release 1.3's RTL every run fails (``REVISION`` 0), and on release 1.4's as
+well (1). The RTL of releases 2.0 and 2.1 reads 2 and was not run with this
+bench.
 
 What is not covered
 ===================
