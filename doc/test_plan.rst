@@ -396,8 +396,8 @@ its whole frame 2, which gives up that place and takes the slot again. Lanes 1
 and 2 start frame 2 3 lane cycles after lane 0's restart and lane 3 47, so
 the slot's window must start again from the restart. The run compares the
 three frames bit-exactly with the nominal vectors and expects ``FRAMES_OUT``
-3, ``FRAMES_DROPPED`` 1 and no lane held out. Up to release 2.1 the restart
-opened the fourth slot. Now no run opens it (see What is not covered).
+3, ``FRAMES_DROPPED`` 1 and no lane held out. No run opens the fourth slot
+(see What is not covered).
 
 A third testbench, ``tb/extra/sdd_frame_rules_tb.sv``, holds ten runs on the
 join window, the slots, short frames and the hold-out rules, each case from a
@@ -451,8 +451,7 @@ to S3) fail on release 2.1's RTL and pass on release 2.2's, and
        frame's slot is slot 1 once and slot 0 once
      - the short lane's frame 2 takes its place in the short frame's slot
        and the others join it: frames 0, 2, 3 and 4 out, ``FRAMES_DROPPED``
-       1, no lane held out. Release 2.1 lost frame 2 here (frames 0, 3 and 4
-       out, ``FRAMES_DROPPED`` 2)
+       1, no lane held out
    * - ``+test=short_one``
      - frames every 576 lane cycles. Before frame 2 every lane sends a frame
        of one valid symbol, lanes 1 to 3 behind lane 0 by 0, 1, 2, 3, 5, 8,
