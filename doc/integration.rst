@@ -1521,7 +1521,9 @@ release 2.1's, and `Boundary`_ holds. Two behaviours change at the ports.
 * A frame that ends early costs only itself. The lane's next frame takes its
   place in its slot, so when the four lanes send the same frames the whole
   frame after any number of short ones leaves at every skew up to 32 lane
-  cycles, and each short frame counts once in ``FRAMES_DROPPED``. Release
+  cycles, and each short frame counts once in ``FRAMES_DROPPED`` while no
+  more than seven short frames come in a row; a longer run can count more.
+  Release
   2.1 lost that whole frame whenever lanes 1 to 3 trailed lane 0, and
   release 2.0 lost it with short frames of 11 to 19 symbols.
 * ``STATUS`` [15:12] ``REVISION`` reads 3, so the chip's test program tells

@@ -392,7 +392,8 @@ whole if it had 138 valid symbols or more, and is otherwise short and dropped
 whole. A short frame costs only itself. The lane's next frame takes its place,
 so when all four lanes send the same frames, the whole frame after any number
 of short ones leaves at every skew up to 32 lane cycles, and each short frame
-is counted once in ``FRAMES_DROPPED``. Valid symbols after the 144th of a frame
+is counted once in ``FRAMES_DROPPED`` while no more than seven short frames
+come in a row; a longer run can count more. Valid symbols after the 144th of a frame
 and before the next frame start are discarded and counted in ``DISCARDN``.
 
 The four lanes' frame starts of one frame must reach their ports within 32 lane
