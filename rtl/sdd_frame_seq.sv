@@ -4,8 +4,9 @@
 // are taken in order 0 to 3 within a cycle, which we compute in parallel: at most one slot opens a cycle,
 // and every later lane with no older slot joins it. Two more counts step at the frame's block index 10,
 // from which on it sends a first word, and at index 137, from which on it is whole. A frame that ends
-// short gives its place to the lane's next frame start. Once all four lanes have written a slot it is
-// read, oldest first, one bus word a cycle. Lost lanes, lost words and expired windows drop a slot whole
+// short gives its place to the lane's next frame start, and a slot completes only if its four lanes'
+// frames started within one window of each other. Once all four lanes have written a slot it is read,
+// oldest first, one bus word a cycle. Lost lanes, lost words and expired windows drop a slot whole
 // before its read begins, and a window opened by an aligned lane holds out the aligned lanes it missed.
 module sdd_frame_seq
   import sdd_pkg::*;
@@ -96,6 +97,10 @@ module sdd_frame_seq
   logic [LANES-1:0][SLOTS-1:0] pending;
   logic [LANES-1:0] frame_whole;
   logic [LANES-1:0] aligned;
+  logic [LANES-1:0][AGE_W-1:0] start_age;
+  logic [LANES-1:0] start_recent;
+  logic [SLOTS-1:0][LANES-1:0] latest_here;
+  logic [SLOTS-1:0][LANES-1:0] too_old;
 
   logic read_active;
   logic [1:0] read_slot_q;
@@ -221,7 +226,7 @@ module sdd_frame_seq
       drop = drop | raw_short[l] | lost_word[l];
     end
     for (int s = 0; s < SLOTS; s++) begin
-      expire[s] = is_open[s] && !young[s] && !(&joined[s]);
+      expire[s] = is_open[s] && !young[s] && (!(&joined[s]) || |too_old[s]);
     end
     drop = drop | lane_loss | expire;
   end
@@ -360,7 +365,7 @@ module sdd_frame_seq
       for (int l = 0; l < LANES; l++) begin
         finish[s][l] = last_word[l] && writer[l][s];
       end
-      complete[s] = is_open[s] && &(done[s] | finish[s]) && !drop[s];
+      complete[s] = is_open[s] && &(done[s] | finish[s]) && !(|too_old[s]) && !drop[s];
       if (complete[s]) begin
         completed_lanes = completed_lanes | ~stale[s];
       end
@@ -480,6 +485,52 @@ module sdd_frame_seq
       end else if (young[s]) begin
         age[s] <= age[s] + AGE_W'(1);
         young[s] <= age[s] != AGE_W'(JOIN_WINDOW - 2);
+      end
+    end
+  end
+
+  // Age of each lane's latest frame start, which is young over the same
+  // cycles as a slot opened by it
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!rst_n || frame_start[l]) begin
+        start_age[l] <= '0;
+        start_recent[l] <= 1'b1;
+      end else if (start_recent[l]) begin
+        start_age[l] <= start_age[l] + AGE_W'(1);
+        start_recent[l] <= start_age[l] != AGE_W'(JOIN_WINDOW - 2);
+      end
+    end
+  end
+
+  // A lane whose part in a slot started a window or more before another
+  // lane joins or rejoins it is too old. Its next frame may still take its
+  // place, and otherwise the slot expires, so starts that far apart never
+  // leave as one frame, however often short frames restart the window. A
+  // part that is not the lane's latest frame start is a whole frame, at
+  // least 138 lane cycles old.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!rst_n) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          latest_here[s][l] <= 1'b0;
+        end
+      end else if (frame_start[l]) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          latest_here[s][l] <= target[l][s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (!rst_n || !is_open[s] || joiners[s][l]) begin
+          too_old[s][l] <= 1'b0;
+        end else if (joined_now[s][l] && |joiners[s] && !(latest_here[s][l] && start_recent[l])) begin
+          too_old[s][l] <= 1'b1;
+        end
       end
     end
   end

@@ -34,8 +34,8 @@ module sdd_ring_node
 
   localparam logic [15:0] ID = 16'h5DD0;
   // STATUS [15:12]: 0 up to release 1.3, 1 in release 1.4 (ECO 2), 2 on the dies of releases 2.0 and 2.1,
-  // 3 on the die of release 2.2
-  localparam logic [3:0] REVISION = 4'd3;
+  // 3 on the die of release 2.2 and 4 on the die of release 2.3
+  localparam logic [3:0] REVISION = 4'd4;
   localparam logic [4*SYM_W-1:0] DEFAULT_LEVEL = {7'h30, 7'h10, 7'h70, 7'h50};
   localparam logic [4*SYM_W-1:0] DEFAULT_ISI = '0;
 

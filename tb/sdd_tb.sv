@@ -56,9 +56,10 @@ module sdd_tb;
   localparam logic [15:0] ID_VALUE = 16'h5dd0;
 
   // Added by ECO 2 in release 1.4: STATUS [9] ADDRESS_ERROR and CONTROL [2] CLEAR_ERROR. STATUS [15:12]
-  // REVISION reads 0 up to release 1.3, 1 in release 1.4, 2 in release 2.0 and 3 on the die that replaces it. Unmapped
+  // REVISION reads 0 up to release 1.3, 1 in release 1.4, 2 in releases 2.0 and 2.1, 3 in release 2.2 and 4 on the die
+  // that replaces it. Unmapped
   // addresses are 0x0a to 0x0f and 0x20 to 0xff, and each address of UNMAPPED is shown to set the flag alone.
-  localparam logic [3:0] REVISION = 4'd3;
+  localparam logic [3:0] REVISION = 4'd4;
   localparam logic [15:0] CLEAR_ERROR = 16'h0004;
   localparam int UNMAPPED_TRIED = 12;
   localparam logic [7:0] UNMAPPED [UNMAPPED_TRIED] = '{8'h0a, 8'h0b, 8'h0c, 8'h0d, 8'h0e, 8'h0f, 8'h20, 8'h21, 8'h40, 8'h80,
@@ -1930,7 +1931,7 @@ module sdd_tb;
     ring_push(request_word(1'b1, 0, REG_ID, 16'h1234), {1'b0, 1'b1, 6'd0, REG_ID, ID_VALUE}, '1, 1'b1);
     ring_collect(6, words);
 
-    // register map after reset, with REVISION 3 on the die that replaces release 2.0's
+    // register map after reset, with REVISION 4 on the die that replaces release 2.2's
     expect_register(REG_CONTROL, 16'h0000, "CONTROL after reset");
     expect_register(REG_STATUS, {REVISION, 12'h000}, "STATUS after reset");
     expect_register(REG_FRAMES_OUT, 16'h0000, "FRAMES_OUT after reset");
