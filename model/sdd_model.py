@@ -540,7 +540,11 @@ class Slot:
         self.left = set()
         self.rejoins = [0] * LANES
         self.generation = 0
+        self.generation_before = 0
+        self.moved_now = False
         self.age = 0
+        self.latest = set()
+        self.too_old = set()
         self.words = [[None] * POSITIONS for _ in range(LANES)]
         self.free_at = None
 
@@ -565,6 +569,9 @@ class Sequencer:
         self.current = [False] * LANES
         self.aligned = [False] * LANES
         self.epoch = [0] * LANES
+        self.start_cycle = [None] * LANES
+        self.recent_before = [False] * LANES
+        self.latest_before = [set() for _ in range(SLOTS)]
         self.holdout_req = [False] * LANES
         self.read = None
         self.opened = 0
@@ -645,15 +652,36 @@ class Sequencer:
     def rejoin(self, lane, number, time):
         slot = self.slots[number]
         slot.left.discard(lane)
-        slot.rejoins[lane] = (slot.rejoins[lane] + 1) % 8
+        before = slot.rejoins[lane]
+        slot.rejoins[lane] = (before + 1) % 8
 
-        # The first lane to move on to its next frame drops the short one and restarts the window. The
-        # counts wrap at 3 bits and compare unsigned, as in the sequencer.
-        if slot.rejoins[lane] > slot.generation:
-            slot.generation = slot.rejoins[lane]
+        # A lane that had given up as many places as the slot's count at the start of the cycle moves the slot
+        # on to the next frame: the short frame is dropped and the window restarts, once a cycle. The counts
+        # wrap at 3 bits and are compared for equality, as in the sequencer.
+        if before == slot.generation_before and not slot.moved_now:
+            slot.generation = (slot.generation_before + 1) % 8
+            slot.moved_now = True
             slot.age = 0
             self.frames_dropped = (self.frames_dropped + 1) % 256
             self.system.log(time, "slot %d generation %d, short frame dropped" % (number, slot.generation))
+
+    def mark_too_old(self, lane, number, time):
+        """A join or rejoin marks every other lane whose part in the slot started a window or more before."""
+        slot = self.slots[number]
+        for peer in sorted(slot.joined - {lane}):
+            if peer in self.latest_before[number] and self.recent_before[peer]:
+                continue
+            if peer not in slot.too_old:
+                self.system.log(time, "slot %d: lane %d's part too old for lane %d" % (number, peer, lane))
+            slot.too_old.add(peer)
+
+    def note_start(self, lane, number):
+        self.start_cycle[lane] = self.cycle
+        for index, slot in enumerate(self.slots):
+            if index == number:
+                slot.latest.add(lane)
+            else:
+                slot.latest.discard(lane)
 
     def frame_start(self, lane, time):
         left = self.give_up(lane, time) if not self.whole[lane] else None
@@ -688,7 +716,10 @@ class Sequencer:
         else:
             self.frames_dropped = (self.frames_dropped + 1) % 256
             self.system.log(time, "lane %d frame discarded, no free slot" % lane)
+            self.note_start(lane, None)
             return
+        self.mark_too_old(lane, number, time)
+        self.note_start(lane, number)
         self.slots[number].joined.add(lane)
         self.joined_now.append((number, lane))
         self.reserved[lane] = number
@@ -715,7 +746,7 @@ class Sequencer:
             return
         self.writers[lane] = None
         slot.done.add(lane)
-        if len(slot.done) == LANES:
+        if len(slot.done) == LANES and not slot.too_old:
             slot.state = FULL
             self.system.log(time, "slot %d full" % number)
             # A lane that lost alignment after it joined (a short reset) stays unaligned.
@@ -731,10 +762,14 @@ class Sequencer:
 
             # A lane that gives up its place after the window has run out leaves the slot short of a lane,
             # so the check holds at every age past the window and not only at its end.
-            if slot.age < self.system.join_window or len(slot.joined) == LANES:
+            if slot.age < self.system.join_window or (len(slot.joined) == LANES and not slot.too_old):
                 continue
             missing = [lane for lane in range(LANES) if lane not in slot.joined]
-            self.drop(number, time, "window expired without lane %s" % ",".join(str(lane) for lane in missing))
+            if missing:
+                self.drop(number, time, "window expired without lane %s" % ",".join(str(lane) for lane in missing))
+            else:
+                self.drop(number, time, "window expired with lane %s too old"
+                          % ",".join(str(lane) for lane in sorted(slot.too_old)))
             if not slot.opener_aligned:
                 continue
             for lane in missing:
@@ -830,10 +865,19 @@ class Sequencer:
             if wholes[lane] is not None:
                 self.whole[lane] = True
 
-        # Frame starts
+        # Frame starts. The part ages are judged on the lanes' starts before this cycle's.
+        window = self.system.join_window
+        self.recent_before = [self.start_cycle[lane] is not None and self.cycle - self.start_cycle[lane] < window
+                              for lane in range(LANES)]
+        self.latest_before = [set(slot.latest) for slot in self.slots]
+        for slot in self.slots:
+            slot.generation_before = slot.generation
+            slot.moved_now = False
         for lane in range(LANES):
             if starts[lane] is not None and not blocked[lane]:
                 self.frame_start(lane, time)
+        for number, lane in self.joined_now:
+            self.slots[number].too_old.discard(lane)
 
         # Words
         for lane in range(LANES):
@@ -926,8 +970,9 @@ RING_ID = 0x5DD0
 RING_CONTROL = 0x01
 RING_STATUS = 0x02
 CLEAR_ERROR = 1 << 2
-# The die revision: 0 up to release 1.3, 1 in release 1.4 (ECO 2), 2 in releases 2.0 and 2.1, 3 from release 2.2
-REVISION = 3
+# The die revision: 0 up to release 1.3, 1 in release 1.4 (ECO 2), 2 in releases 2.0 and 2.1, 3 in release 2.2,
+# 4 from release 2.3
+REVISION = 4
 
 
 def ring_word(request, write, hop, address, data=0):

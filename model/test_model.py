@@ -599,6 +599,46 @@ class ShortFrameTest(unittest.TestCase):
         self.assertEqual(system.sequencer.frames_dropped, 3)
 
 
+class FarJoinTest(unittest.TestCase):
+    """Short frames on one lane never let frame starts 51 or more lane cycles apart leave as one frame."""
+
+    PERIOD = ShortFrameTest.PERIOD
+    run_frames = ShortFrameTest.run_frames
+    check = ShortFrameTest.check
+
+    def check_dropped(self, system, dropped):
+        self.assertEqual(system.frame_ids(), [0, 1, 3, 4])
+        self.assertEqual(system.sequencer.frames_dropped, dropped)
+        self.assertEqual(system.held_out(), [False] * 4)
+        self.assertNotIn("hold-out request", system.timeline())
+        self.assertIn("too old)", system.timeline())
+
+    def test_short_frames_on_one_lane(self):
+        # Lane 2's frame 2 starts 80 to 127 lane cycles after the other lanes'
+        for shorts in ([40, 40], [30, 47, 40], [47, 47, 33]):
+            with self.subTest(shorts=shorts):
+                system = self.run_frames([[], [], shorts, []], [0] * 4)
+                self.check_dropped(system, len(shorts) + 1)
+
+    def test_slipped_lane(self):
+        # Lane 3's short frame restarts the window, and lane 2 joins it 55 to 70 lane cycles after lanes 0 and 1
+        for delay in (55, 60, 70):
+            with self.subTest(delay=delay):
+                system = self.run_frames([[], [], [], [40]], [0, 0, delay, 0])
+                self.check_dropped(system, 2)
+
+    def test_near_lane_joins(self):
+        # 45 lane cycles apart is inside the window, so frame 2 leaves
+        system = self.run_frames([[], [], [], [40]], [0, 0, 45, 0])
+        self.check(system, 1)
+
+    def test_long_burst(self):
+        # Eight short frames on every lane, lanes 1 to 3 20 cycles behind: the 3-bit counts wrap, so the
+        # eight short frames count 16, but frame 2 still leaves
+        system = self.run_frames([[12] + [1] * 7] * 4, [0, 20, 20, 20])
+        self.check(system, 16)
+
+
 class RingTest(unittest.TestCase):
     """The register ring node's address map and ADDRESS_ERROR flag (added by ECO 2 in release 1.4)."""
 
@@ -614,9 +654,10 @@ class RingTest(unittest.TestCase):
         self.assertEqual(mapped, list(range(0x00, 0x0A)) + list(range(0x10, 0x20)))
 
     def test_status_fields(self):
-        self.assertEqual(model.REVISION, 3)
-        self.assertEqual(model.status_fields(False), 0x3000)
-        self.assertEqual(model.status_fields(True), 0x3200)
+        self.assertEqual(model.REVISION, 4)
+        self.assertEqual(model.status_fields(False), 0x4000)
+        self.assertEqual(model.status_fields(True), 0x4200)
+        self.assertEqual(model.status_fields(True, revision=3), 0x3200)
         self.assertEqual(model.status_fields(True, revision=2), 0x2200)
         self.assertEqual(model.status_fields(True, revision=1), 0x1200)
         self.assertEqual(model.status_fields(True, revision=0), 0x0200)
