@@ -140,7 +140,7 @@ plusargs = ["+test=slots"]
 top = "sdd_frame_rules_tb"
 files = ["tb/extra/sdd_frame_rules_tb.sv"]
 timescale = "1ns/1fs"
-plusargs = ["+test=gap_window", "+test=gap_window_far", "+test=reset_holdout", "+test=gap_holdout", "+test=status_commit", "+test=oldest_slot", "+test=short_one", "+test=short_long", "+test=short_burst", "+test=short_rotation"]
+plusargs = ["+test=gap_window", "+test=gap_window_far", "+test=reset_holdout", "+test=gap_holdout", "+test=status_commit", "+test=oldest_slot", "+test=short_one", "+test=short_long", "+test=short_burst", "+test=short_rotation", "+test=far_short", "+test=far_slipped"]
 
 # Faults that leave the ports unchanged, seen by the invariants bound into
 # the RTL bench (tb/checks/sdd_invariants.sv, make check-invariants)

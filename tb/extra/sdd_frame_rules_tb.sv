@@ -1,5 +1,6 @@
 // Directed checks of sdd_top: joining under valid gaps or beside a short frame, hold-out after a lost lane,
-// STATUS at a commit, and short frames or bursts of them right before a whole frame
+// STATUS at a commit, short frames or bursts of them right before a whole frame, and lanes that short
+// frames push too far apart to join
 module sdd_frame_rules_tb;
 
   localparam int SET_FRAMES = 12;
@@ -18,7 +19,7 @@ module sdd_frame_rules_tb;
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_FRAMES_OUT = 8'h03;
   localparam logic [7:0] REG_FRAMES_DROPPED = 8'h04;
-  localparam logic [3:0] REVISION = 4'd3;
+  localparam logic [3:0] REVISION = 4'd4;
   localparam logic [15:0] STATUS_IDLE = {REVISION, 12'h000};
 
   // Ports
@@ -805,6 +806,69 @@ module sdd_frame_rules_tb;
     short_rotation_case(3);
   endtask
 
+  // Frame 2 whose lanes meet only after short frames on one lane, with its last part starting 51 or
+  // more lane cycles after the others. Each short frame restarts the slot's window, but the other
+  // lanes' parts are too old by the time the last part joins, so the slot expires and frame 2 must not
+  // leave. Every lane joined the slot, so none may be held out, and the short frames and the slot count
+  // as dropped before frame 3.
+  task automatic far_case(input string name, input int lengths [$], input int lags [4],
+                          input logic [3:0] short_lanes, input int dropped);
+    int errors_before;
+    int frames_out;
+    int frames_dropped;
+    errors_before = errors;
+    vector_base = (cases_run * 6) % SET_FRAMES;
+    restart();
+    short_traffic(lengths, lags, short_lanes);
+    held_never = 4'hf;
+    run_traffic(300.0);
+    if (checkpoint_out != 2 || checkpoint_dropped != dropped)
+      fail($sformatf("FRAMES_OUT %0d, FRAMES_DROPPED %0d after frame 2, expected 2 and %0d",
+                     checkpoint_out, checkpoint_dropped, dropped));
+    if (checkpoint_held != 0) fail($sformatf("HELD_OUT %h after frame 2, expected 0", checkpoint_held));
+    expect_delivered(5'b11011);
+    read_counts(frames_out, frames_dropped);
+    if (frames_out != 4 || frames_dropped != dropped)
+      fail($sformatf("FRAMES_OUT %0d, FRAMES_DROPPED %0d, expected 4 and %0d", frames_out, frames_dropped, dropped));
+    if (last_status[11:0] !== STATUS_IDLE[11:0]) fail($sformatf("STATUS %h at the end", last_status));
+    report_case(name, errors_before, traffic_summary(frames_out, frames_dropped));
+  endtask
+
+  // Two or three short frames of 30 to 47 symbols lead one lane's frame 2, which then starts 80 to 127
+  // lane cycles after the other lanes' frame 2. Every restart comes at most 47 lane cycles after the
+  // one before, so the lane always takes its slot back.
+  task automatic test_far_short();
+    far_case("far_short lane 2 40 and 40 symbols before frame 2, others at its first start",
+             '{40, 40}, '{0, 0, 0, 0}, 4'h4, 3);
+    far_case("far_short lane 2 30, 47 and 40 symbols before frame 2, others at its first start",
+             '{30, 47, 40}, '{0, 0, 0, 0}, 4'h4, 4);
+    far_case("far_short lane 2 47, 47 and 33 symbols before frame 2, others at its first start",
+             '{47, 47, 33}, '{0, 0, 0, 0}, 4'h4, 4);
+    far_case("far_short lane 0 40 and 40 symbols before frame 2, others at its first start",
+             '{40, 40}, '{0, 0, 0, 0}, 4'h1, 3);
+    far_case("far_short lane 0 47, 47 and 33 symbols before frame 2, others at its first start",
+             '{47, 47, 33}, '{0, 0, 0, 0}, 4'h1, 4);
+    far_case("far_short lane 3 30, 47 and 40 symbols before frame 2, others at its first start",
+             '{30, 47, 40}, '{0, 0, 0, 0}, 4'h8, 4);
+  endtask
+
+  // One lane sends a short frame at frame 2's start and its frame 2 right after it, and another lane
+  // starts its frame 2 alone 55 to 70 lane cycles late. The late lane misses the slot's first window
+  // but falls 15 to 40 lane cycles into the window that the short lane restarted, so it joins the slot
+  // after the first lanes' parts have grown too old. The short lane is never lane 0, so that an aligned
+  // lane can open the slot, and the late lane would be held out at the expiry if it were taken as missing.
+  task automatic test_far_slipped();
+    int delays [3] = '{55, 60, 70};
+    foreach (delays[i]) begin
+      far_case($sformatf("far_slipped lane 3 40 symbols before frame 2, lane 2 frame 2 only +%0d", delays[i]),
+               '{40}, '{0, 0, delays[i], 0}, 4'h8, 2);
+    end
+    far_case("far_slipped lane 3 47 symbols before frame 2, lane 2 frame 2 only +70",
+             '{47}, '{0, 0, 70, 0}, 4'h8, 2);
+    far_case("far_slipped lane 2 30 symbols before frame 2, lane 1 frame 2 only +70",
+             '{30}, '{0, 70, 0, 0}, 4'h4, 2);
+  endtask
+
   // A COMMIT write with the ring idle, then STATUS read in every following ring cycle. The first
   // read falls in the cycle that takes the commit and must show the four transfers already queued.
   task automatic test_status_commit();
@@ -897,6 +961,8 @@ module sdd_frame_rules_tb;
       "short_long": test_short_long();
       "short_burst": test_short_burst();
       "short_rotation": test_short_rotation();
+      "far_short": test_far_short();
+      "far_slipped": test_far_slipped();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("test %s: %0d of %0d cases failed by %0.1f ns", test_name, cases_failed, cases_run, $realtime);

@@ -245,8 +245,8 @@ module sdd_survivor_tb;
       if (status[8:4] == 0) break;
     end
     // Interface, Configuration transfer: every lane holds the defaults, none held out; Register ring:
-    // REVISION 3 (release 2.2) and no ADDRESS_ERROR
-    if (status !== 16'h3000) fail($sformatf("STATUS %h after the default transfers", status));
+    // REVISION 4 (release 2.3) and no ADDRESS_ERROR
+    if (status !== 16'h4000) fail($sformatf("STATUS %h after the default transfers", status));
   endtask
 
   task automatic run_traffic(input real drain_ns);
