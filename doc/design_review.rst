@@ -667,24 +667,64 @@ tests in ``ShortFrameTest`` fail on release 2.1's model.
      - Short frames give up their places instead, as in S2, so lane 0's
        whole frame takes the slot again and lanes 1 to 3 join it there.
      - ``sdd_survivor_tb`` ``+test=slots``
-   * - S6
+
+Faults of release 2.2
+=====================
+
+Release 2.2 restarted a slot's join window whenever a lane that gave up a
+short frame took the slot back ahead of the others, and completed the slot
+once all four lanes had written it. Release 2.3 mends this in the RTL, the
+reference model and the specification (Frame sequencing, Joining window).
+Each run named here fails on release 2.2's RTL and passes on release 2.3's,
+and the model's tests in ``FarJoinTest`` pass on release 2.3's model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
      - serious
-     - The window of a slot starts again when its first lane moves on to the
-       next frame. Lanes 0 and 2 start frame 1 in lane cycle 139, lane 1
-       sends a short frame of 45 symbols then and its whole frame at 184,
-       and lane 3, already late, starts frame 1 at 219: it joins, 80 lane
-       cycles after lanes 0 and 2, and the frame leaves. A lane that sends
-       several short frames the others do not send can likewise have its
-       last frame join the others' frames far more than 51 lane cycles
-       apart, so a frame can leave with one lane's part taken from another
-       input frame. The per-lane counts of places have 3 bits.
-     - Not fixed in this release. Telling these cases apart from the same
-       short frames sent on every lane at a skew needs a window for each
-       generation of a slot. Every case needs a lane outside the 32-cycle
-       rule or short frames on one lane alone; the interface states the
-       limit.
-     - not covered by a test; found by a search of the reference model and
-       seen in RTL simulation
+     - Lanes 0, 1 and 3 start frame 2 in lane cycle *t*. Lane 2 sends frames
+       of 40 symbols from *t* and *t* + 40 and its whole frame from *t* + 80.
+       Each short frame restarted the slot's window, and lane 2's whole
+       frame completed the slot 80 lane cycles after the other lanes' frame
+       starts. Three short frames of 30 to 47 symbols let starts up to 127
+       lane cycles apart leave as one frame.
+     - Every lane keeps the age of its latest frame start, and every slot
+       notes which lanes' latest starts went into it. A join or rejoin marks
+       every other lane whose part is not young or not its latest start as
+       too old, its own next rejoin clears the mark, and a slot with a mark
+       never completes and expires. Frame 2 is dropped, the two short
+       frames and the slot are counted, and no lane is held out.
+     - ``sdd_frame_rules_tb`` ``+test=far_short`` (two and three short
+       frames on lanes 0, 2 and 3), the model's
+       ``test_short_frames_on_one_lane``
+   * - J2
+     - serious
+     - Lanes 0 and 1 start frame 2 at *t*, lane 3 sends 40 symbols from *t*
+       and its whole frame from *t* + 40, and lane 2, which has slipped,
+       starts its whole frame alone at *t* + 60. Lane 3's short frame
+       restarted the window that lane 2 then joined, and the frame left with
+       starts 60 lane cycles apart. Release 2.2's interface had weakened its
+       promise to allow it.
+     - As J1. Lanes 0 and 1 are marked too old when lane 2 joins, and the
+       slot expires. Lane 2 joined, so nobody is held out. A lane 45 lane
+       cycles late still joins.
+     - ``+test=far_slipped`` (lane 2 at 55, 60 and 70 lane cycles after
+       lane 3's short frame of 40 or 47 symbols, lane 1 at 70 after lane
+       2's short frame of 30), the model's ``test_slipped_lane`` and
+       ``test_near_lane_joins``
+   * - J3
+     - moderate
+     - Release 2.3's masks and scan chain 20 differ from release 2.2's.
+     - Release 2.3's die reads ``REVISION`` 4.
+     - the register map after reset in the main bench,
+       ``+test=status_commit``, ``sdd_survivor_tb`` ``+test=slots``
 
 Known limit
 ===========

@@ -1529,10 +1529,6 @@ release 2.1's, and `Boundary`_ holds. Two behaviours change at the ports.
 * ``STATUS`` [15:12] ``REVISION`` reads 3, so the chip's test program tells
   release 2.2's die from release 2.1's and 2.0's, which both read 2.
 
-A short frame on one lane alone, with a lane more than 32 lane cycles late,
-can now let frame starts 51 or more lane cycles apart join (*Balakar-SDD
-interface*, Lane ports). Inputs within the lane rules are not affected.
-
 Scan chains of release 2.2
 --------------------------
 
@@ -1685,7 +1681,4 @@ release 2.1`_). ``REVISION`` reads 2 as on release 2.0's die.
 Release 2.2 keeps the power aim open: its top draws 77.5 mW of its own at
 grade 1's clocks and 81.7 mW at grade 2's (run 23). Lane 0's banks lead by
 31.9 ps at FF, 1.9 ps over the bound, and the top's flat setup at grade 2 is
-+12.8 ps, inside the sequencer (see `Figures of release 2.2`_). A short
-frame on one lane alone, with another lane outside the 32-cycle rule, can
-let frame starts 51 or more lane cycles apart join (*Balakar-SDD design
-review*, S6).
++12.8 ps, inside the sequencer (see `Figures of release 2.2`_).

@@ -398,12 +398,8 @@ and before the next frame start are discarded and counted in ``DISCARDN``.
 
 The four lanes' frame starts of one frame must reach their ports within 32 lane
 cycles of each other. They always join one frame up to 47 lane cycles apart,
-and never at 51 or more while no lane sends a short frame in between. A short
-frame moves its slot on to the next frame and times the join window again
-from its lane's next frame start, so a lane that is already more than 32 lane
-cycles late, or that sends short frames the other lanes do not send, can then
-join frame starts 51 or more lane cycles from the others'. A frame whose
-lanes do not all join is dropped and counted in ``FRAMES_DROPPED``.
+and never at 51 or more. A frame whose lanes do not all join is dropped and
+counted in ``FRAMES_DROPPED``.
 
 
 LLR bus
@@ -514,7 +510,7 @@ counts answer with the value sampled in the cycle of the access.
        (added by ECO 2 in release 1.4), see below. [15:12] ``REVISION``, the
        die's revision: 0 up to release 1.3, 1 in release 1.4 (ECO 2, metal
        layers only), 2 in release 2.0, whose die serves both speed grades, and in
-       release 2.1, and 3 in release 2.2.
+       release 2.1, 3 in release 2.2 and 4 in release 2.3.
    * - 0x03
      - ``FRAMES_OUT``
      - RO
@@ -572,7 +568,8 @@ release. ``REVISION`` tells the dies apart: release 2.0's die has scan chains
 and masks of its own, all different from release 1.4's, so the chip's test
 program reads ``REVISION`` to choose the patterns and the chain lengths.
 Release 2.2's die reads 3, since its masks and scan chains differ from the
-earlier dies'. Release 2.1's die reads 2 like release 2.0's, although its
+earlier dies', and release 2.3's die reads 4, since its masks and scan chain
+20 differ from release 2.2's. Release 2.1's die reads 2 like release 2.0's, although its
 masks and five of its scan chains differ, so those two must be told apart by
 other means.
 

@@ -506,12 +506,31 @@ Each slot counts, for every lane, the places that the lane has given up in it
 and taken again (3 bits). The first lane to give up one more place than any
 lane before it moves the slot on to the next frame. The short frame that the
 slot held is then counted as dropped, and the slot's window starts again from
-that cycle, because the other lanes' next frame starts are timed from their own
-short frames. When all four lanes send the same frames, every short frame is
-therefore counted once, and the whole frame after it joins whatever the skew
-up to 32 lane cycles. A lane that gives up its place and cannot take it again
-(the slot is no longer young) leaves the slot to expire, and the expiry counts
-it. The counts stay exact while no lane gives up more than seven places in one
+that cycle, because when every lane sends the short frame, the other lanes'
+next frame starts are timed from their own short frames. When all four lanes
+send the same frames, every short frame is therefore counted once, and the
+whole frame after it joins whatever the skew up to 32 lane cycles. A lane that
+gives up its place and cannot take it again (the slot is no longer young)
+leaves the slot to expire, and the expiry counts it. The counts stay exact
+while no lane gives up more than seven places in one slot.
+
+The restarted window alone would let a lane that sends short frames the
+others do not send, or a lane that is already late, join frame starts far
+from the others'. A slot therefore also checks the lanes' parts against each
+other. The sequencer keeps the age of every lane's latest frame start, which
+is young for the same 55 cycles after the start as a slot's window, and notes
+for every slot which lanes' latest starts went into it. Whenever a lane joins
+or takes back a slot, every other lane of that slot whose part there is not
+its latest start, or whose latest start is no longer young, is marked too
+old. A lane's mark is cleared when its next frame takes the slot back. A slot
+with a lane marked too old is never FULL, and it expires at the end of its
+window. The frames that complete a slot have therefore all started within 55
+core cycles of each other, whatever short frames came before them and
+however many. For example, lanes 0, 1 and 3 start a whole frame in lane cycle
+*t*, and lane 2 sends two frames of 40 symbols from *t* and its whole frame
+from *t* + 80. Lane 2 takes the slot back at *t* + 40, while lanes 0, 1 and 3
+are young, and again at *t* + 80, when they are not. They are marked too old,
+the slot expires, and ``FRAMES_DROPPED`` counts the two short frames and the
 slot.
 
 A slot whose four lanes have each written 128 words becomes FULL. FULL slots
@@ -527,8 +546,9 @@ every writer, pending slot and reservation that points at it.
 A frame stands once it has its 128 words from every lane, and it is dropped
 whole and counted before its read begins in any of these cases:
 
-* its window expires before all four lanes have joined, or after a lane has
-  given up its place and could not take it again
+* its window expires before all four lanes have joined, after a lane has
+  given up its place and could not take it again, or with a lane's part
+  marked too old
 * one of its lanes lost a FIFO word
 * one of its lanes is reset or held out before finishing its part
 
@@ -596,9 +616,11 @@ neglected.
      - never
 
 A lane joins when its frame start reaches the sequencer less than 56 cycles
-after the one that opened the slot. With 56, starts up to 47 lane cycles apart always join and starts 51
-or more apart never do, which covers the required 32 and 71 with 15 and 20 lane
-cycles of margin. The window is 49.2 lane cycles at nominal rates, and
+after the one that opened the slot, or after the last restart of the slot's
+window, and a slot completes only when every lane's part started less than 56
+cycles before each later part. With 56, starts up to 47 lane cycles apart always join and starts 51
+or more apart never do, whatever short frames come before them, which covers
+the required 32 and 71 with 15 and 20 lane cycles of margin. The window is 49.2 lane cycles at nominal rates, and
 ``GAP_LIMIT`` is 48 so that a lane which falls back by the window inside a
 frame is held out too.
 

@@ -188,8 +188,8 @@ Ring address error and revision
 -------------------------------
 
 ``ADDRESS_ERROR`` (added by ECO 2 in release 1.4) and ``REVISION`` are
-checked in every ``STATUS`` response of every run: ``REVISION`` must read 3,
-the die of release 2.2, and the flag must match the bench's own copy, which
+checked in every ``STATUS`` response of every run: ``REVISION`` must read 4,
+the die of release 2.3, and the flag must match the bench's own copy, which
 follows the requests that the node executes. ``+test=config`` sets the flag
 by reads and by writes to 0x0A to 0x0F, 0x20, 0x21, 0x40, 0x80, 0xC4 and 0xFF
 one by one, each cleared by ``CONTROL`` [2] before the next; shows that no
@@ -199,10 +199,10 @@ unmapped access answered with 0; clears it by ``CLEAR_ERROR`` and by a ring
 reset with an unmapped request at the first edge taken after it; and shows
 that writes of 0 and of other ``CONTROL`` values leave it. ``+test=resets
 +reset=ring`` carries the flag across a ring reset, and the directed bench
-of the fourth slot reads ``STATUS`` as 0x3000 after its default transfers. On
+of the fourth slot reads ``STATUS`` as 0x4000 after its default transfers. On
 release 1.3's RTL every run fails (``REVISION`` 0), and on release 1.4's as
-well (1). The RTL of releases 2.0 and 2.1 reads 2 and was not run with this
-bench.
+well (1). The RTL of releases 2.0 and 2.1 reads 2 and that of release 2.2
+reads 3, and neither was run with this bench.
 
 What is not covered
 ===================
@@ -407,8 +407,10 @@ frames take spare vector frames so that a word of theirs in a delivered frame
 shows, and ``STATUS`` is read throughout the traffic. The five runs of the
 three faults of release 2.0 (*Balakar-SDD design review*, F1 to F3) fail on
 release 2.0's RTL and pass on release 2.1's. The three short-frame runs (S1
-to S3) fail on release 2.1's RTL and pass on release 2.2's, and
-``status_commit`` also checks ``REVISION`` 3 (S4).
+to S3) fail on release 2.1's RTL and pass on release 2.2's. The two
+far-join runs (J1 and J2) fail on release 2.2's RTL, every case with frame 2
+delivered, and pass on release 2.3's, and ``status_commit`` also checks
+``REVISION`` 4 (J3).
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +445,7 @@ to S3) fail on release 2.1's RTL and pass on release 2.2's, and
      - with the ring idle, a ``COMMIT`` write and 40 ``STATUS`` reads back to
        back, twice
      - the read after the write shows ``TRANSFER`` 0xF, bits 8 to 4 never
-       clear before the transfers end, then 0x3000
+       clear before the transfers end, then 0x4000
    * - ``+test=oldest_slot``
      - one lane cuts frame 1 short after 28 symbols and starts frame 2 at
        once, and the others skip frame 1 and start frame 2 eight lane cycles
@@ -475,6 +477,20 @@ to S3) fail on release 2.1's RTL and pass on release 2.2's, and
        or 3 lane cycles. At 32 three slots are in use, so the short frames
        meet slots 2, 0 and 1 in turn
      - frames 0 to 6 out, ``FRAMES_DROPPED`` 3, no lane ever held out
+   * - ``+test=far_short``
+     - frames every 576 lane cycles. Before frame 2 one lane alone sends two
+       or three short frames of 30 to 47 valid symbols (40 and 40, 30, 47
+       and 40, or 47, 47 and 33, on lane 2, lane 0 or lane 3), so its frame
+       2 starts 80 to 127 lane cycles after the other lanes'
+     - frames 0, 1, 3 and 4 out and frame 2 not, ``FRAMES_DROPPED`` one
+       more than the short frames before frame 3 and at the end, no lane
+       ever held out
+   * - ``+test=far_slipped``
+     - one lane sends a short frame of 30, 40 or 47 symbols at frame 2's
+       start and its frame 2 right after it, and another lane starts frame 2
+       alone 55, 60 or 70 lane cycles after the first lanes, inside the
+       window that the short frame restarted
+     - frames 0, 1, 3 and 4 out, ``FRAMES_DROPPED`` 2, no lane ever held out
 
 Invariants
 ==========
