@@ -107,5 +107,10 @@ export BANK_FEED_REACH = 150
 export BANK_FEED_SPAN = 120
 export BANK_NEAR_MARGIN = 6
 export CLOCK_CENTRE_STAGES = BUFx4f_ASAP7_75t_L
-export CLOCK_INSERTION_AIM = 330
+# The aim is 325, not 330: in a build with 60 more sequencer registers in
+# stripe 1, a tap stage left that stripe's latest register at 328.6 ps and
+# lane 1 on the centre node. With lane 1's bank buffers off the spine net
+# the centre node came about 16 ps earlier at FF, and with it every
+# register, so lane 0's fed banks kept only 22.6 ps of lead once routed.
+export CLOCK_INSERTION_AIM = 325
 export CLOCK_SKEW_AIM = 40
