@@ -26,7 +26,7 @@ sdd_lane_grade2,synth_cells,28738
 sdd_lane_grade2,timed_endpoints,14134
 sdd_lane_grade2,wire_length_um,124459
 sdd_top,bench_symbols_per_cycle,25.0049
-sdd_top,cell_area_um2,3453.08
+sdd_top,cell_area_um2,3489.07
 sdd_top,core_area_um2,54712.2
 sdd_top,die_area_um2,55844.2
 sdd_top,excepted_endpoints,2520
@@ -36,9 +36,9 @@ sdd_top,max_delays_ns,0.888
 sdd_top,period_ns,0.941
 sdd_top,power_mw,188.484
 sdd_top,setup_slack_ns,0.078663
-sdd_top,synth_cells,13948
+sdd_top,synth_cells,14222
 sdd_top,timed_endpoints,28070
-sdd_top,wire_length_um,182666
+sdd_top,wire_length_um,180998
 sdd_top_eco1,bench_symbols_per_cycle,25.0049
 sdd_top_eco1,cell_area_um2,3541.57
 sdd_top_eco1,core_area_um2,54712.2
@@ -68,7 +68,7 @@ sdd_top_eco2,synth_cells,12976
 sdd_top_eco2,timed_endpoints,27430
 sdd_top_eco2,wire_length_um,178157
 sdd_top_grade2,bench_symbols_per_cycle,25.0049
-sdd_top_grade2,cell_area_um2,3453.08
+sdd_top_grade2,cell_area_um2,3489.07
 sdd_top_grade2,core_area_um2,54712.2
 sdd_top_grade2,die_area_um2,55844.2
 sdd_top_grade2,excepted_endpoints,2520
@@ -78,6 +78,6 @@ sdd_top_grade2,max_delays_ns,0.888
 sdd_top_grade2,period_ns,0.888
 sdd_top_grade2,power_mw,199.333
 sdd_top_grade2,setup_slack_ns,0.026663
-sdd_top_grade2,synth_cells,13948
+sdd_top_grade2,synth_cells,14222
 sdd_top_grade2,timed_endpoints,28070
-sdd_top_grade2,wire_length_um,182666
+sdd_top_grade2,wire_length_um,180998
