@@ -83,6 +83,12 @@ numbers them.
        ones, the first layouts of the mended top, and the release run of
        release 2.2: its layouts built from commit 8a52108, sign-off with the
        release bars under both grades, and the target checks
+   * - 24
+     - *Release 2.3: frame starts far apart after short frames, REVISION 4*
+     - the cause and fix of release 2.2's far joins, the layouts that set
+       the taps' insertion aim, and the release run of release 2.3: its
+       layouts built from commit d7939d8, sign-off with the release bars
+       under both grades, and the target checks
 
 These notes describe release 1.4: release 1.3's top, whose sources hold
 lane erasure, with ECO 2 on its metal layers (see `The top after ECO 2
@@ -92,16 +98,17 @@ passed on both tops, so release 1.4 is signed off. Figures of release 1.3's
 layouts come from run 17, whose DEFs run 18 built again. The top keeps the
 ports, pins and outline of release 1.2 (run 14).
 
-Release 2.2, one die that serves both speed grades, is signed off since
-run 23, the release run of commit 8a52108, and is the release to integrate
-in a new chip. It is release 2.1 with the sequencer's handling of short
-frames mended, ``REVISION`` 3 and the top laid out again. `Release 2.0 and
-the two speed grades`_ gives what release 2.0 changed for the chip, with
-release 2.0's figures (run 21), `Release 2.1: the sequencer and ring
-repairs`_ what release 2.1 changed, and `Release 2.2: short frames and
-REVISION`_ what release 2.2 changes, each with its figures. ``make views``
-on commit 8a52108 writes release 2.2's views, on commit 5c93f28 release
-2.1's and on commit fc2b345 release 2.0's. The other sections hold for both releases where they
+Release 2.3, one die that serves both speed grades, is signed off since
+run 24, the release run of commit d7939d8, and is the release to integrate
+in a new chip. It is release 2.2 with the sequencer's join rule mended,
+``REVISION`` 4 and the top laid out again. `Release 2.0 and the two speed
+grades`_ gives what release 2.0 changed for the chip, with release 2.0's
+figures (run 21), `Release 2.1: the sequencer and ring repairs`_ what
+release 2.1 changed, `Release 2.2: short frames and REVISION`_ what release
+2.2 changed and `Release 2.3: frames far apart and REVISION`_ what release
+2.3 changes, each with its figures. ``make views`` on commit d7939d8 writes
+release 2.3's views, on commit 8a52108 release 2.2's, on commit 5c93f28
+release 2.1's and on commit fc2b345 release 2.0's. The other sections hold for both releases where they
 describe the boundary, supplies, ports and test, and give release 1.4's
 figures where they name runs 17 and 18; release 1.4's views are written on
 its commit 8e3d77a.
@@ -1146,8 +1153,9 @@ reads 2 on this die, 1 on release 1.4's and 0 up to release 1.3
 (*Balakar-SDD interface*, Register ring). ``ID`` reads 0x5DD0 on all of
 them, so the chip's test program and firmware tell release 2.0 from
 release 1.4 by ``REVISION``. Every mask differs from release 1.4's. Release
-2.1's die reads 2 as well, and release 2.2's reads 3 (see `Release 2.2:
-short frames and REVISION`_).
+2.1's die reads 2 as well, release 2.2's reads 3 (see `Release 2.2:
+short frames and REVISION`_) and release 2.3's reads 4 (see `Release 2.3:
+frames far apart and REVISION`_).
 
 Boundary
 --------
@@ -1618,6 +1626,124 @@ routed bank clock stage made no edit. The top holds 92 hold buffers (0.22%
 of its logic area) and no SLVT cell.
 
 
+Release 2.3: frames far apart and REVISION
+==========================================
+
+Release 2.3 is release 2.2 with the sequencer's join rule mended, so that
+frame starts 51 or more lane cycles apart never leave as one frame after
+short frames on one lane, and ``REVISION`` set to 4 (*Balakar-SDD design
+review*, J1 to J3). The partition's RTL does not change, and its layout is
+release 2.0's, built again byte for byte (DEF 273888110d60). The top is laid
+out again from its new RTL with the same floorplan, boundary, supplies and
+clock plan, with the taps' insertion aim lowered to 325 ps (run 24), and is
+signed off at both grades by its release run (run 24).
+
+What the chip sees
+------------------
+
+The ports, pins, outline, supplies, clocks, port budgets and constraints are
+release 2.2's, and `Boundary`_ holds. Two behaviours change at the ports.
+
+* Frame starts 51 or more lane cycles apart never leave as one frame,
+  whatever short frames come before them. Release 2.2 delivered a frame
+  whose lanes started 80 lane cycles apart when one lane sent two short
+  frames of 40 symbols first, and one with a lane 60 lane cycles late after
+  another lane's short frame. Such a frame is now dropped and counted, and
+  no lane that joined it is held out. When the four lanes send the same
+  frames, the whole frame after any number of short ones still leaves at
+  every skew up to 32 lane cycles.
+* ``STATUS`` [15:12] ``REVISION`` reads 4, so the chip's test program tells
+  release 2.3's die from release 2.2's (3).
+
+Scan chains of release 2.3
+--------------------------
+
+Every chain keeps its port, clock and polarity, and the partitions' chains
+are release 2.0's. The core chain gains the lanes' start ages and the slots'
+marks, 60 flops, and the chip's scan patterns for chain 20 must be made
+again. Run 24's scan shift check saw the first bit of every chain after
+exactly its length, with the polarity given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length, release 2.2 / 2.3
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 15, in the partitions
+     - ``lane_clk0`` to ``lane_clk3``
+     - 869 or 870, unchanged
+     - as in release 2.0
+   * - 16 to 19, the top's part of lane 0 to 3's domain
+     - ``lane_clk0`` to ``lane_clk3``
+     - 800 / 800 each
+     - not inverted
+   * - 20, the core domain
+     - ``core_clk``
+     - 1,913 / 1,973
+     - inverted
+   * - 21, the ring domain
+     - ``ring_clk``
+     - 362 / 362
+     - not inverted
+
+Figures of release 2.3
+----------------------
+
+The figures come from run 24, one clean ``make signoff`` of commit d7939d8
+with the release bars: the top's DEF with SHA-256 bf8fbfbbf413 on the
+partition's DEF 273888110d60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off (run 24)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Workload power (mW)
+     - Static drop
+   * - ``sdd_lane``
+     - PASS
+     - +100.7
+     - +11.9
+     - 15.88
+     - 0.242%
+   * - ``sdd_lane_grade2``
+     - PASS
+     - +42.7
+     - +11.9
+     - 16.76
+     - 0.255%
+   * - ``sdd_top``
+     - PASS
+     - +74.6
+     - +12.0
+     - 189.04 (goal 189.2)
+     - 1.245%
+   * - ``sdd_top_grade2``
+     - PASS
+     - +22.6
+     - +12.0
+     - 199.92 (goal 200.7)
+     - 1.318%
+
+Both levels together drop 1.463% on VDD at grade 1 and 1.549% at grade 2.
+Timed flat, the top has +66.7 ps of setup slack at SS at grade 1 and
++14.7 ps at grade 2, from lane 0's FIFO into a slot's too-old mark, and
++7.3 ps of hold slack at FF. The core clock reaches its latest sink after
+329.5 ps at SS with a skew of 9.4 ps, and the lane clocks after 410.6 to
+418.2 ps with skews of 19.9 to 32.9 ps. The bank clocks lead the core
+clock's registers by 88.3 ps at SS as a group, and each pin by at least
+30.0 ps at FF after derates (lane 0's banks; lanes 1 to 3 at 41.2, 37.6 and
+38.3 ps), and each macro stands within 5.8 ps of its input registers. Lane 1's
+bank buffers take the spine repeater's output, as in release 2.2, since the
+taps are now delayed for the offset only up to an insertion of 325 ps. The
+routed bank clock stage made no edit. The top holds 307 hold buffers (0.58%
+of its logic area) and no SLVT cell.
+
+
 What rests on the SRAM model
 ============================
 
@@ -1682,3 +1808,9 @@ Release 2.2 keeps the power aim open: its top draws 77.5 mW of its own at
 grade 1's clocks and 81.7 mW at grade 2's (run 23). Lane 0's banks lead by
 31.9 ps at FF, 1.9 ps over the bound, and the top's flat setup at grade 2 is
 +12.8 ps, inside the sequencer (see `Figures of release 2.2`_).
+
+Release 2.3 keeps the power aim open: its top draws 77.5 mW of its own at
+grade 1's clocks and 81.7 mW at grade 2's (run 24), and the block 189.04 mW,
+0.16 mW under the goal. Lane 0's banks lead by 30.0 ps at FF, at the bound,
+and the top's flat setup at grade 2 is +14.7 ps, into a slot's too-old mark
+(see `Figures of release 2.3`_).

@@ -678,6 +678,13 @@ Where requests meet
      - A frame start taken up to 55 cycles after the slot opened joins it. In
        cycle 56 the expiry comes first. The slot is dropped if incomplete,
        and the frame start opens another free slot.
+   * - Frame start joining a slot in which another lane's frame started 56 or
+       more core cycles earlier
+     - The frame start joins while the slot is young, including a window
+       restarted by a short frame. The other lane's part is too old to leave
+       with it: unless that lane's next frame takes the slot back, the slot is
+       dropped at the end of its window and counted once, and no lane that
+       joined it is held out.
    * - A lane's loss of alignment and the completion of a slot it joined, in
        one cycle
      - The loss wins and the lane stays unaligned.

@@ -226,12 +226,16 @@ it (see mutant 23 below). Runs are kept short
 seeds are fixed. Scan, clock gating in ``shift`` and the netlist's behaviour
 are covered by the sign-off checks and their own scripts.
 
-Eight mutants of sign-off's draw survive every bench. Five of them were
-survivors before release 2.2 under other numbers, and each of those was
-planted by hand and its port traces, bank write enables and lane words
-compared with the clean RTL's over all runs. The other three were placed by
-reading the mutated netlist of the mutant check, and were run against
-``+test=short_rotation``, which they also pass.
+Eight mutants of sign-off's draw survive every bench, the far-join runs
+included (run 24, without the release bars: 27 of 30 and 15 of 20 caught).
+They make the same changes as release 2.2's eight survivors; the control
+mutants 96, 104 and 108 of release 2.2 are now 97, 105 and 109, because a
+mutant of the new start-age logic, which the main bench catches, took
+number 96. Five of them were survivors before release 2.2 under other
+numbers, and each of those was planted by hand and its port traces, bank
+write enables and lane words compared with the clean RTL's over all runs.
+The other three were placed by reading release 2.2's mutated netlist, which
+was not read again for release 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -265,15 +269,15 @@ reading the mutated netlist of the mutant check, and were run against
        (``< 144``, ``== 10`` and ``== 137``) answer the same. A proof of the
        lane interface against the mutant from a zero start showed every
        output equal on release 2.1's lane interface, and was not repeated.
-   * - 96
+   * - 97
      - ``llr_valid`` of lane 3's engine 7 is held at 0. Only engine 0's flags
        are read, and this one feeds only the engine's own clock gate, whose
        lost edge changes its LLRs in a cycle that the FIFO does not store.
-   * - 104
+   * - 105
      - In slot 3, one lane's count of given-up places always equals the
        slot's largest, so each of its rejoins would count a short frame and
        restart the window. No run opens slot 3.
-   * - 108
+   * - 109
      - ``bm_emit`` of lane 3's engine 6 is stuck at 1, which keeps the
        engine's clock gate open. Every register behind it is reloaded while
        the gate is open anyway, or read only with the lane's ``llr_valid``.

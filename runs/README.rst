@@ -67,7 +67,7 @@ Run  Stage reached             WNS        TNS  Hold  Overflow  DRC      Area um2
 24   bank stage (sdd_top)      +13.9      0    12.8  0         0 / n/a  n/a
 24   bank stage (sdd_top)      +12.0      0    13.1  0         0 / n/a  n/a
 24   bank stage (sdd_top)      +11.6      0    12.7  0         0 / n/a  n/a
-24   routing (sdd_top)         n/a        n/a  n/a   0         30 / n/a n/a
+24   routing (sdd_top)         n/a        n/a  n/a   0         30 / -   n/a
 24   release PASS (sdd_lane)   +100.7     0    11.9  0         0 / 0    4,090.4
 24   release PASS (grade 2)    +42.7      0    11.9  0         0 / 0    4,090.4
 24   release PASS (sdd_top)    +74.6      0    12.0  0         0 / 0    3,489.1
